@@ -166,19 +166,30 @@ module minv_horner_step
   assign low_carry = imaginary_total[16] ^ imaginary_sum[16] ^ imaginary_carry[16];
 
   // Real or high half, bits 16 and up of the 33-bit sum for the determinant. The carry row's
-  // bit 0 is always 0, so the low half's carry goes in there.
-  logic [PATH_WIDTH-1:0] joined_adds;
+  // bit 0 is always 0, so the low half's carry can go in there. We add both ways at once and let
+  // the low half's carry pick one, because waiting for it behind the imaginary adder missed
+  // 1 ns at SS after placement.
+  logic [PATH_WIDTH-1:0] real_total_without_carry;
+  logic [PATH_WIDTH-1:0] real_total_with_carry;
   logic [PATH_WIDTH-1:0] real_total;
-
-  assign joined_adds = {joined_carry[PATH_WIDTH-1:1], middle_determinant & low_carry};
 
   minv_prefix_adder #(
     .WIDTH (PATH_WIDTH)
   ) u_real_adder (
     .a   (joined_sum),
-    .b   (joined_adds),
-    .sum (real_total)
+    .b   ({joined_carry[PATH_WIDTH-1:1], 1'b0}),
+    .sum (real_total_without_carry)
   );
+
+  minv_prefix_adder #(
+    .WIDTH (PATH_WIDTH)
+  ) u_real_carry_adder (
+    .a   (joined_sum),
+    .b   ({joined_carry[PATH_WIDTH-1:1], 1'b1}),
+    .sum (real_total_with_carry)
+  );
+
+  assign real_total = middle_determinant & low_carry ? real_total_with_carry : real_total_without_carry;
 
   // Rounding and saturation
   localparam int unsigned SHIFTED_WIDTH = PATH_WIDTH - FRACTION_SHIFT;
