@@ -28,7 +28,7 @@ MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x25
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 COMMON := flow/common.tcl flow/settings/kit.tcl $(RULES_DIR)/rules.tcl
 
-.PHONY: ci rules synth floorplan global_place place cts route final ci-flow check-floorplan early signoff \
+.PHONY: ci rules synth floorplan global_place legal place cts global_route route final ci-flow check-floorplan early signoff \
   clean-flow FORCE
 FORCE:
 
@@ -83,26 +83,40 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	IN_DB=$(BUILD)/place.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 $(BUILD)/stamps/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.odb $(COMMON) $(FUNC_SDC) flow/cts.tcl flow/settings/place.tcl \
-	  flow/settings/cts.tcl
+	@$(STAMP) $@ $(BUILD)/place.odb $(COMMON) $(FUNC_SDC) flow/cts.tcl flow/clock_arrivals.tcl \
+	  flow/settings/place.tcl flow/settings/cts.tcl
 
-# Routing and fill
+# Global routing, repair and the channel report
+global_route: $(BUILD)/global_route.odb
+$(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
+	IN_DB=$(BUILD)/cts.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log
+	ODB=$@ OUT=$(BUILD)/channels.json openroad -python -no_splash -exit flow/channel_report.py \
+	  | tee $(BUILD)/channels.txt
+$(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb $(COMMON) $(FUNC_SDC) flow/global_route.tcl flow/channel_report.py \
+	  flow/settings/place.tcl flow/settings/route.tcl flow/settings/floorplan.tcl
+
+# Fill and detailed routing
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/stamps/route
-	IN_DB=$(BUILD)/cts.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
+	IN_DB=$(BUILD)/global_route.odb OUT_DB=$@ \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
-$(BUILD)/stamps/route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.odb $(COMMON) $(FUNC_SDC) flow/route.tcl flow/settings/place.tcl \
+$(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_route.odb $(COMMON) flow/route.tcl flow/settings/place.tcl \
 	  flow/settings/route.tcl
 
-# Final database, netlist and GDS
-final: $(BUILD)/final.gds
+# Final database, netlist, GDS and a picture
+final: $(BUILD)/final.gds $(BUILD)/final.png
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	IN_DB=$(BUILD)/route.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(BUILD)/final.def \
 	  -rd lefs="$(KIT_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd top=$(DESIGN_TOP) -rd out=$@
+$(BUILD)/final.png: $(BUILD)/final.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd width=1400 -rd out=$@
 $(BUILD)/stamps/final: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) $(FUNC_SDC) flow/final.tcl flow/check_design.tcl
 
@@ -110,17 +124,25 @@ $(BUILD)/stamps/final: $(BUILD)/route.odb FORCE
 check-floorplan: $(BUILD)/place.odb
 	ODB=$< RULES=$(RULES_DIR)/rules.json openroad -python -no_splash -exit scripts/check_floorplan.py
 
-# CI: through placement. Global placement leaves cells in the macro halos until they are
-# legal, so the floorplan check runs on the legal placement.
-ci-flow: $(BUILD)/place.odb
+# CI: through global placement, then a legal placement without repair for the floorplan check
+# and the early sign-off
+legal: $(BUILD)/legal.odb
+$(BUILD)/legal.odb: $(BUILD)/stamps/legal
+	IN_DB=$(BUILD)/global_place.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/legalize.tcl 2>&1 | tee $(BUILD)/logs/legal.log
+$(BUILD)/stamps/legal: $(BUILD)/global_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_place.odb $(COMMON) $(FUNC_SDC) flow/legalize.tcl flow/check_design.tcl \
+	  flow/settings/place.tcl
+
+ci-flow: $(BUILD)/legal.odb
 	ODB=$< RULES=$(RULES_DIR)/rules.json openroad -python -no_splash -exit scripts/check_floorplan.py
 
-early: $(BUILD)/global_place.odb
+early: $(BUILD)/legal.odb
 	signoff run signoff/minv.toml --early $<
 
-signoff: $(BUILD)/final.gds
-	ODB=$(BUILD)/final.odb RULES=$(RULES_DIR)/rules.json openroad -python -no_splash -exit scripts/check_floorplan.py
-	signoff run signoff/minv.toml
+# Everything from the sources to GDS and views, the own checks and the signoff command
+signoff: $(BUILD)/final.gds $(BUILD)/final.png views
+	BUILD=$(BUILD) scripts/signoff.sh
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -128,3 +150,4 @@ clean-flow:
 # Landing checks, as CI runs them
 ci:
 	scripts/ci.sh
+

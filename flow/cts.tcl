@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/clock_arrivals.tcl
 
 read_libraries $cts_corners
 read_stage $::env(IN_DB)
@@ -13,36 +14,27 @@ set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 # The tree's wires are estimated on the trunk layer, and its own root rule stays off because
 # a wider or wider-spaced M7 wire would not fit between the reserved tracks
 set_wire_rc -clock -layer $trunk_wire_layer
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
 # their flops, which costs hold buffers at every macro input. We take their clock pins off
-# now and hang each on the leaf net of the nearest flop that shared its clock.
-set sram_clocks {}
+# now and give each a leaf buffer of its own on the register tree afterwards.
+set sram_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
   }
-  set pin [$inst findITerm clk]
-  set peers {}
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend peers [$iterm getInst]
-    }
-  }
-  if {![llength $peers]} {
-    error "cts: no flop shares the clock of [$inst getName]"
-  }
-  lappend sram_clocks [list $pin $peers]
-  $pin disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable \
-  -apply_ndr none
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 
 # Clock nets from each clock port, through buffers, inverters and clock gates
-proc clock_nets {} {
+proc clock_nets {{ports {core_clk reg_clk}}} {
   set block [ord::get_db_block]
   set pending {}
-  foreach port {core_clk reg_clk} {
+  foreach port $ports {
     lappend pending [[$block findBTerm $port] getNet]
   }
   set found {}
@@ -71,21 +63,56 @@ proc clock_nets {} {
   return $found
 }
 
-foreach entry $sram_clocks {
-  lassign $entry pin peers
-  set pin_x [[$pin getBBox] xMin]
-  set pin_y [[$pin getBBox] yMin]
+# Each SRAM clock pin gets a buffer beside it, fed from the input of the nearest leaf buffer
+# of its own clock, so that it is clocked at its flops' level of the tree
+proc leaf_buffers {port} {
+  set leaves {}
+  dict for {name entry} [clock_nets $port] {
+    lassign $entry net drives_tree
+    if {$drives_tree} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend leaves [$driver getInst]
+  }
+  return $leaves
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set leaves [leaf_buffers core_clk]
+foreach entry $sram_pins {
+  lassign $entry pin net_name
+  set macro [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set nearest ""
-  foreach peer $peers {
-    lassign [$peer getLocation] x y
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $peer
+      set nearest $leaf
       set best $distance
     }
   }
-  $pin connect [[$nearest findITerm CLK] getNet]
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer for [$macro getName]"
+  }
+  # Just outside the pin edge, in the channel
+  set side [expr {$pin_x - [[$macro getBBox] xMin] < [[$macro getBBox] xMax] - $pin_x ? -1 : 1}]
+  set x [expr {$pin_x + $side * int(1.5 * $dbu)}]
+  set name "clkbuf_sram_[string map {. _ / _ [ _ ] _} [$macro getName]]"
+  set buffer [odb::dbInst_create [ord::get_db_block] [$nearest getMaster] $name]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
 }
+puts "cts: [llength $sram_pins] SRAM clock pins on buffers of their own"
 
 # Trunks carry the wide rule on M6 and route on M6 and M7. Leaf nets, from the last
 # buffer level to the flops, route as signals.
@@ -104,9 +131,17 @@ dict for {name entry} [clock_nets] {
 }
 puts "cts: $trunks trunk nets, $leaves leaf nets"
 
+global_connect
+apply_padding
+detailed_placement
+
 # Port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+
+# The flow leaves the test controls free, so that repair buffers their fanout and hold repair
+# sees the shift paths. Sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -124,8 +159,11 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
 lassign [count_cells] cells area slvt
+lassign [clock_arrivals core_clk] earliest latest mean
+puts "cts: core_clk arrivals [format %.1f $earliest] to [format %.1f $latest] ps, mean [format %.1f $mean]"
 write_metrics $::env(STAGE_DIR)/cts.json [list \
   cells $cells cell_area_um2 [format %.1f $area] slvt_cells $slvt trunk_nets $trunks \
+  core_clk_arrival_ps "\[[format %.1f $earliest], [format %.1f $latest]\]" \
   setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
   hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
 write_stage $::env(OUT_DB)

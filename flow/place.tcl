@@ -6,6 +6,10 @@ source $flow_dir/settings/place.tcl
 read_libraries $slow_corner
 read_stage $::env(IN_DB)
 read_constraints $::env(SDC)
+
+# The flow leaves the test controls free, so that repair buffers their fanout and hold repair
+# sees the shift paths. Sign-off holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

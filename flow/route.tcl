@@ -1,34 +1,30 @@
-# Routing
+# Detailed routing, with the fill cells already in the rows
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
 
-read_libraries $route_corners
+read_libraries $slow_corner
 read_stage $::env(IN_DB)
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
-# Global routing and repair
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-apply_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
-check_placement -verbose
-
-# Detailed routing
-detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/route_drc.rpt
-
-# Fill every row, then supplies of the new cells
+# Fill cells have no pins, so the router sees their rails from the start
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/route_drc.rpt \
+  -verbose 1
+
+# The router's own count of what it left
+set violations 0
+set drc [open $::env(STAGE_DIR)/route_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $drc
+puts "route: $violations violations left"
+write_metrics $::env(STAGE_DIR)/route.json [list router_violations $violations]
 write_stage $::env(OUT_DB)

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: model, unit benches, sign-off function checks, flow through placement
+# Landing checks: model, unit benches, sign-off function checks and coverage, flow through global
+# placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,9 +35,9 @@ step unit_interp tests/unit/interp/run.sh
 step unit_weight tests/unit/weight/run.sh
 step unit_infra tests/unit/infra/run.sh
 step fourstate scripts/fourstate.sh
-step signoff_function signoff run signoff/minv.toml --only lock,design,bench,mutants -j 6 --out "$out/function"
+step signoff_function signoff run signoff/minv.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/function"
 
-echo "== flow through placement"
+echo "== flow through global placement and legalization"
 if wait $flow_pid; then
     passed=$((passed + 1))
     echo "   pass"
@@ -46,7 +47,7 @@ else
     tail -30 "$out/flow.log"
     echo "   FAIL (log $out/flow.log)"
 fi
-step signoff_early signoff run signoff/minv.toml --early build/flow/place.odb --out "$out/early"
+step signoff_early signoff run signoff/minv.toml --early build/flow/legal.odb --out "$out/early"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,6 +1,10 @@
 include = "signoff/minv.limits.toml"
 design = "design.json"
 
+# About 105,000 cells flat: gate simulation, equivalence and the decks need longer than the
+# default time-outs
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

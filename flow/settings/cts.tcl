@@ -5,3 +5,5 @@ set root_buffer BUFx16f_ASAP7_75t_L
 set trunk_wire_layer M6
 set setup_margin 0
 set hold_margin 10
+set cluster_size 30
+set cluster_diameter 60

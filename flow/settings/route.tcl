@@ -1,6 +1,6 @@
 # Routing
 
 set route_corners {SS FF}
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
 set detail_route_iterations 64
-set hold_margin 10
+set hold_margin_ps 10
