@@ -9,9 +9,10 @@ read_stage $::env(IN_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# The flow leaves the test controls free, so that repair buffers their fanout and hold repair
-# sees the shift paths. Sign-off holds them by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow leaves scan_en free, so that repair buffers its fanout to every scan flop and hold
+# repair sees the shift paths. Sign-off holds it by case analysis in each mode. test_mode stays
+# at 0, since it would join the clocks through the reset bypass.
+unset_case_analysis [get_ports scan_en]
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 foreach {layer adjustment} $layer_adjustments {
