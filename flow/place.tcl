@@ -8,9 +8,11 @@ read_stage $::env(IN_DB)
 read_constraints $::env(SDC)
 
 # The flow leaves scan_en free, so that repair buffers its fanout to every scan flop and hold
-# repair sees the shift paths. Sign-off holds it by case analysis in each mode. test_mode stays
-# at 0, since it would join the clocks through the reset bypass.
+# repair sees the shift paths. It is a static control that sign-off holds by case analysis in
+# each mode, so its own paths are not timed here. test_mode stays at 0, since it would join
+# the clocks through the reset bypass.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
