@@ -151,3 +151,6 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
+
+# Hand-off views and the scan shift simulation
+include flow/views.mk flow/scan.mk

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Sign-off of the built design: the project's own checks, then the signoff command
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/flow}
+out=$build/own
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+check() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "$name PASS" | tee -a "$summary"
+    elif grep -q "^$name " signoff/pending 2>/dev/null; then
+        tail -15 "$out/$name.log"
+        echo "$name OPEN, listed in signoff/pending (log $out/$name.log)" | tee -a "$summary"
+    else
+        failed=$((failed + 1))
+        tail -15 "$out/$name.log"
+        echo "$name FAIL (log $out/$name.log)" | tee -a "$summary"
+    fi
+}
+
+check floorplan make check-floorplan BUILD="$build"
+check layout make check-layout BUILD="$build"
+check clock_tree make check-clock BUILD="$build"
+check scan_shift make check-scan BUILD="$build"
+check abstract make check-abstract BUILD="$build"
+check fourstate scripts/fourstate.sh
+
+echo "== signoff"
+signoff run signoff/minv.toml 2>&1 | tee "$out/signoff.log"
+verdict=$(tail -1 "$out/signoff.log")
+echo "signoff: $verdict" | tee -a "$summary"
+case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) failed=$((failed + 1)) ;;
+esac
+
+echo "$failed failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
