@@ -141,10 +141,10 @@ read_constraints $::env(SDC)
 
 # The flow leaves scan_en free, so that repair buffers its fanout to every scan flop and hold
 # repair sees the shift paths. It is a static control that sign-off holds by case analysis in
-# each mode, so its own paths are not timed here. test_mode stays at 0, since it would join
-# the clocks through the reset bypass.
+# each mode, so here its own paths only get a loose bound of half the shift period. test_mode
+# stays at 0, since it would join the clocks through the reset bypass.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
