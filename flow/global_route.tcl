@@ -30,7 +30,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps
 apply_padding
-detailed_placement
+
+# A repair buffer dropped over a macro can be further than the default reach from a free site
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
 global_connect
