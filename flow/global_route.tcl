@@ -31,8 +31,30 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps
 apply_padding
 
-# A repair buffer dropped over a macro can be further than the default reach from a free site
-detailed_placement -max_displacement {2000 400}
+# Repair on global-route parasitics has left a wire buffer where legalization finds no site
+# (DPL-0036 in runs 04 and 05). We name each such buffer with its place, take it out again,
+# and legalize the rest.
+utl::teeStringBegin
+set failed [catch {detailed_placement -max_displacement {2000 400}}]
+set messages [utl::teeStringEnd]
+if {$failed} {
+  set stranded [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $messages]
+  set names {}
+  foreach {line name} $stranded {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      error "global_route: $name cannot be legalized and is not a buffer"
+    }
+    lassign [$inst getLocation] x y
+    puts "global_route: $name ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um has no legal site"
+    lappend names $name
+  }
+  if {![llength $names]} {
+    error "global_route: legalization failed with no instance named"
+  }
+  remove_buffers {*}$names
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
 global_connect
