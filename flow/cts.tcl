@@ -31,7 +31,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clust
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 
 # Clock nets from each clock port, through buffers, inverters and clock gates
-proc clock_nets {{ports {core_clk reg_clk}}} {
+proc clock_nets {{ports {core_clk reg_clk}} {tree_cells {^(BUF|INV|CKINV|ICG|HB)}}} {
   set block [ord::get_db_block]
   set pending {}
   foreach port $ports {
@@ -48,7 +48,7 @@ proc clock_nets {{ports {core_clk reg_clk}}} {
     set drives_tree 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG|HB)} [$master getName]]} {
+      if {![$iterm isInputSignal] || ![regexp $tree_cells [$master getName]]} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -64,10 +64,11 @@ proc clock_nets {{ports {core_clk reg_clk}}} {
 }
 
 # Each SRAM clock pin gets a buffer beside it, fed from the input of the nearest leaf buffer
-# of its own clock, so that it is clocked at its flops' level of the tree
+# of its own clock, so that it is clocked at its flops' level of the tree. Only leaves ahead of
+# the clock gates qualify, since the SRAMs' clock is never gated.
 proc leaf_buffers {port} {
   set leaves {}
-  dict for {name entry} [clock_nets $port] {
+  dict for {name entry} [clock_nets $port {^(BUF|INV|CKINV|HB)}] {
     lassign $entry net drives_tree
     if {$drives_tree} {
       continue
@@ -76,10 +77,19 @@ proc leaf_buffers {port} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    lappend leaves [$driver getInst]
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+      if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        set clocks_flops 1
+      }
+    }
+    if {$clocks_flops} {
+      lappend leaves [$driver getInst]
+    }
   }
   return $leaves
 }
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set leaves [leaf_buffers core_clk]
 foreach entry $sram_pins {
