@@ -28,7 +28,7 @@ MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x25
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 COMMON := flow/common.tcl flow/settings/kit.tcl $(RULES_DIR)/rules.tcl
 
-.PHONY: ci rules synth floorplan global_place legal place cts global_route route final ci-flow check-floorplan early signoff \
+.PHONY: ci rules synth floorplan global_place legal place cts global_route route eco final ci-flow check-floorplan early signoff \
   clean-flow FORCE
 FORCE:
 
@@ -83,7 +83,7 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	IN_DB=$(BUILD)/place.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 $(BUILD)/stamps/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.odb $(COMMON) $(FUNC_SDC) flow/cts.tcl flow/clock_arrivals.tcl \
+	@$(STAMP) $@ $(BUILD)/place.odb $(COMMON) $(FUNC_SDC) flow/cts.tcl flow/clock_arrivals.tcl flow/clock_nets.tcl \
 	  flow/settings/place.tcl flow/settings/cts.tcl
 
 # Global routing, repair and the channel report
@@ -106,10 +106,19 @@ $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global_route.odb $(COMMON) flow/route.tcl flow/settings/place.tcl \
 	  flow/settings/route.tcl
 
+# Repair of the routed database
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	IN_DB=$(BUILD)/route.odb OUT_DB=$@ \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+$(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/eco.tcl flow/clock_nets.tcl flow/settings/place.tcl \
+	  flow/settings/route.tcl
+
 # Final database, netlist, GDS and a picture
 final: $(BUILD)/final.gds $(BUILD)/final.png
 $(BUILD)/final.odb: $(BUILD)/stamps/final
-	IN_DB=$(BUILD)/route.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
+	IN_DB=$(BUILD)/eco.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(BUILD)/final.def \
@@ -117,8 +126,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/final.png: $(BUILD)/final.gds flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=1400 -rd out=$@
-$(BUILD)/stamps/final: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) $(FUNC_SDC) flow/final.tcl flow/check_design.tcl
+$(BUILD)/stamps/final: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb $(COMMON) $(FUNC_SDC) flow/final.tcl flow/check_design.tcl
 
 # Own checks
 check-floorplan: $(BUILD)/place.odb

@@ -56,11 +56,11 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each released into its three-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives each domain's reset, timed against its clock in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[16]", "csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[22]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "no register has bits above 15, and the interface specification has every unlisted bit read 0"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
