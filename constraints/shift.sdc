@@ -49,18 +49,13 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
-# Crossings between core_clk and reg_clk
-set sync_first_stages [get_pins *stage_first*/D]
+# Crossings between core_clk and reg_clk. The reset synchronizers' first stages are left out,
+# because in this mode each reset port is a timed input of its own domain with a 4 ns budget.
+set sync_first_stages [get_pins *.u_*_sync.stage_first*/D]
 
 # A synchronizer's first stage may go metastable and its second stage resolves it. We bound
-# the wire into it to one core_clk period of functional mode and drop its hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
+# the wire into it from reg_clk to one core_clk period of functional mode and drop its hold
+# check. The paths from core_clk into the synchronizers, and the qualified configuration
+# words from reg_clk, meet nothing in this mode, so they carry no exception here.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $sync_first_stages
-set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks reg_clk] -to $sync_first_stages
-
-# The configuration snapshot and the status clear mask are held stable by their four-phase
-# handshakes until the synchronized acknowledge or request arrives. We bound them like the
-# synchronizer inputs, so that they never arrive after the level that qualifies them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -1,10 +1,11 @@
 # Floorplan
 
 # Outline: 1.4 wide to 1 tall at 52% of the first placed netlist, standard cells and macros
-# over the core. Once the outline is frozen, die_size holds it as {width height} in um.
+# over the core. die_size holds the outline frozen with the RTL, which is what these two
+# settings gave the frozen netlist.
 set utilization 0.52
 set aspect_ratio 1.4
-set die_size {}
+set die_size {263.088 187.920}
 set core_margin 2.16
 
 # Macros
