@@ -103,23 +103,24 @@ unit test or layout run that covers the finding. It says what is run, not that i
        tracks.
      - serious
      - Minimum-width M7 straps on free tracks, clock rule on M6 only.
-     - layout runs: own reserved-track check, top-level test across the abstract
+     - ``make check-layout`` (reserved tracks in the routed database), ``make check-abstract``
+       (straight M7 wires on every reserved track across the abstract)
    * - R14
      - The whole 3% IR limit given to the block leaves nothing for the chip grid above it.
      - serious if read at the cells
      - None. The requirements set 3% as the block's figure from its M9 pins. The integration
        notes give the measured drop.
-     - layout runs: sign-off IR drop
+     - sign-off ``ir`` on the routed database
    * - R15
      - An RVT clock tree puts insertion near 380 ps against 350.
      - minor
      - LVT clock buffers and flops, trunk estimate on M6 and M7.
-     - layout runs: own skew and insertion script at every corner
+     - ``make check-clock`` (skew and insertion at SS, TT and FF on extracted parasitics)
    * - R16
      - About 1,470 macro inputs need about five hold buffers each near the macro pin edges.
      - minor
      - Channels at the pin edges sized for them.
-     - layout runs: first clock-tree and hold-repair run
+     - channel report after global routing (``build/flow/channels.txt``), run record 05
    * - S1
      - Channels of 8 and 10 um beside the macros get no well taps, since rows shorter than 14 um
        get none, yet they hold thousands of hold buffers.
@@ -131,9 +132,12 @@ unit test or layout run that covers the finding. It says what is run, not that i
      - Timing is signed off with the reserved M7 tracks empty, but the top fills them with
        switching wires as long as the block is tall, beside block wires and clock trunks.
      - serious
-     - Open. Extraction with a wire on every reserved track, timing met with them quiet and
-       switching, timing model from that extraction.
-     - layout runs (open)
+     - Open. ``make coupling-study`` extracts the routed block with a wire on every reserved
+       track and times it with those wires quiet and switching (a Miller-factor bound). Every
+       free M7 track lies beside a reserved one, so the M7 segments of the clock trunks carry
+       most of the effect. Meeting timing in the switching case, and a timing model from that
+       extraction, are not done.
+     - ``make coupling-study`` (run record 05)
    * - S3
      - Asynchronous reset assertion changes ``gram_ready``, ``inv_valid`` and ``csr_ack`` inside
        the neighbours' setup window.

@@ -12,13 +12,11 @@ specified in the MINV interface specification.
 Outline
 =======
 
-The block is a rectangle, 1.4 wide to 1 tall, with its core 2.16 um inside each edge. The
-outline is not frozen yet. The current estimate of about 222 x 158 um rests on the requirements'
-estimate of about 50,000 cells at 52% utilization, while the first synthesis gave about twice
-that many cells, so the outline will grow. It is fixed at RTL freeze from the first placed
-netlist, the floorplan's first figures from the real netlist are kept in the run records
-(``runs/``), and the delivered LEF gives the final outline. Seven SRAM macros sit inside, three at
-the middle of the south edge and two at each of the northeast and southeast corners.
+The block is a rectangle of 263.088 x 187.920 um (49,439.5 um2), 1.4 wide to 1 tall, with its
+core 2.16 um inside each edge. The outline was fixed at RTL freeze from the first placement of
+the frozen netlist at 52% utilization, and the delivered LEF gives it. Seven SRAM macros sit
+inside, three at the middle of the south edge and two at each of the northeast and southeast
+corners.
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
@@ -27,8 +25,7 @@ Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The pin
-placement script assigns the positions, and the LEF gives them. The spans below are for the
-estimated outline.
+placement script assigns the positions within each edge's region, and the LEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +35,7 @@ estimated outline.
      - Layer
      - Ports
      - Pins
-     - Span
+     - Region
    * - West
      - M4
      - ``gram_valid``, ``gram_ready``, ``gram_data[63:0]``, ``gram_sop``, ``gram_exp[5:0]``
@@ -49,21 +46,24 @@ estimated outline.
      - ``inv_valid``, ``inv_ready``, ``inv_data[127:0]``, ``inv_sop``, ``inv_eop``,
        ``inv_exp[7:0]``
      - 140
-     - middle 59 um, between the corner macros
+     - between the corner macros
    * - North
      - M5
      - ``csr_req``, ``csr_write``, ``csr_addr[7:0]``, ``csr_wdata[31:0]``, ``csr_ack``,
        ``csr_rdata[31:0]``, ``reg_clk``, ``reg_rst_n``
      - 77
-     - 68 um from a third of the width to the northeast macros
+     - from a third of the width to the northeast macros
    * - South
      - M5
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - 20
-     - 67 um at the southwest, west of the base store
+     - southwest, west of the base store
 
-The equalizer abuts the east edge.
+The equalizer abuts the east edge. In the frozen floorplan the pins of each edge are packed
+near the logic they serve: west pins between 90.5 and 97.4 um from the south edge, east pins
+between 88.4 and 101.8 um, north pins between 127.9 and 135.2 um from the west edge, and south
+pins between 2.2 and 90.3 um.
 
 
 Power
@@ -76,8 +76,10 @@ the block.
 
 The block's static IR-drop limit is 3% of the supply on each net, measured from its M9 pins with
 each ``fakeram_256x128`` at 1.5 mW and each ``fakeram7_64x256`` at 2.0 mW. The drop of the chip
-grid above those pins adds to the block's own, so the top must budget for both. The block's
-measured drop is not yet available and will be entered here from the sign-off run.
+grid above those pins adds to the block's own, so the top must budget for both. The figures below
+come from sign-off's static analysis of the routed block at the typical corner, with the power
+of the bench's workload and the SRAM powers above. They are estimates, since the SRAMs' power is
+only what their views and those figures give.
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +90,10 @@ measured drop is not yet available and will be entered here from the sign-off ru
      - Measured
    * - Static IR drop on VDD, from the M9 pins
      - 3%
-     - to be measured
+     - 2.13% (14.9 mV)
    * - Static IR drop on VSS, from the M9 pins
      - 3%
-     - to be measured
+     - 1.44% (10.1 mV)
 
 
 Reserved M7 tracks
@@ -99,14 +101,41 @@ Reserved M7 tracks
 
 Every third M7 track across the block is reserved for the top. M7 runs vertically with a pitch of
 0.064 um and its first track 0.016 um from the block's west edge, and the reserved tracks are
-tracks 0, 3, 6 and so on, at x = 0.016 + 0.192 i um from the west edge. That is about 1,160
-tracks across the estimated outline. No block wire, via or pin lands on them, and the abstract
+tracks 0, 3, 6 and so on, at x = 0.016 + 0.192 i um from the west edge. That is 1,371
+tracks across the outline. No block wire, via or pin lands on them, and the abstract
 leaves them open. The top may route straight M7 wires at minimum width on every one of them across the full
 height of the block.
 
 The block's timing is signed off with these tracks empty. The top's wires there run beside
-block M7 wires, including minimum-width clock trunks, and their coupling is not yet in the
-block's timing or its timing model (open items).
+block M7 wires, including minimum-width clock trunks, since every free M7 track lies beside a
+reserved one. ``make coupling-study`` extracts the routed block with a minimum-width wire on
+every reserved track and times it at SS. The switching case is a Miller-factor bound, with
+the coupling to the top's wires doubled on late paths and dropped on early ones, since the
+timer has no crosstalk delay analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case at SS (run 05)
+     - Setup WNS
+     - Hold WNS
+   * - Tracks empty
+     - -15.0 ps
+     - -22.0 ps
+   * - Top wires quiet
+     - -22.6 ps
+     - -21.5 ps
+   * - Coupling doubled
+     - -52.9 ps
+     - -19.6 ps
+   * - Switching bound
+     - -136.0 ps
+     - -108.2 ps
+
+The top's wires pick up 2,949 fF from 4,476 block nets, 391 fF of it from 125 clock nets. The
+top should keep the reserved tracks over the block quiet, or route slow static signals there,
+until the block meets timing with them switching.
 
 
 Clocks and resets
@@ -177,7 +206,8 @@ the first flop of its synchronizer.
 Views delivered
 ===============
 
-``make`` builds the hand-off views from the routed block.
+``make views`` builds the hand-off views from the routed block into ``build/flow/views/``, and
+``make final`` the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -185,30 +215,34 @@ Views delivered
 
    * - View
      - Content
-   * - GDS
+   * - GDS (``final.gds``)
      - the routed block with its macros
-   * - LEF
-     - abstract with the outline, the pins, the M9 supply pins and obstructions that leave the
-       reserved M7 tracks open
-   * - Liberty
-     - timing model at the SS, TT and FF corners, one corner per file
-   * - Netlist
-     - the final Verilog netlist
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - constraints for ``func`` and ``shift``
+   * - LEF (``minv.lef``)
+     - abstract with the outline, the pins, the M9 supply pins and the obstructions as drawn, so
+       that every reserved M7 track stays open; ``make check-abstract`` routes a minimum-width
+       M7 wire on each reserved track across it and checks it against every M7 shape
+   * - Liberty (``minv_SS.lib``, ``minv_TT.lib``, ``minv_FF.lib``)
+     - timing model of the ``func`` mode at each corner, each written in a session with only
+       that corner's Liberty, from ``func.sdc`` without its ``set_driving_cell``, since the model
+       would otherwise count the driving cell's delay into every arc
+   * - Netlist (``minv.v``, ``minv_power.v``)
+     - the final Verilog netlist, without and with supply pins
+   * - SPEF (``minv.spef``)
+     - parasitics extracted with the kit's one rule set, which serves every corner
+   * - SDC (``func.sdc``, ``shift.sdc``)
+     - the block's constraints for both modes, as signed off; they time the block's own
+       registers and are not a top-level constraint set
+
+The timing models have no arcs for ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and
+there is no model of the ``shift`` mode.
 
 
 Open items
 ==========
 
-* Coupling from the top's wires on the reserved M7 tracks. We plan to extract with a wire on
-  every reserved track, meet timing with them quiet and switching, and build the timing model
-  from that extraction. Until then the timing model assumes empty tracks.
-* The static IR drop from the M9 pins is still to be measured.
-* The outline is an estimate until RTL freeze, and it will grow, since the first synthesis gave
-  about twice the estimated cell count.
+* Coupling from the top's wires on the reserved M7 tracks (Reserved M7 tracks). The block does
+  not meet timing with them switching, and the timing model assumes empty tracks.
+* The block is not signed off. The README and ``signoff/pending`` list each miss with its figure.
 * ``DEGREE`` is 4 (accepted from 4 to 6), the degree whose synthesized cell count came nearest
   the estimate. The INFO register reports it, and it sets the shortest packet
   (8 x (``DEGREE`` + 1) tones, 40 at degree 4).

@@ -289,7 +289,9 @@ to the table pipeline or the lanes breaks it.
 
 The Horner step keeps its two cycles. Its first cycle forms the partial products and a
 carry-save sum, and the second does the final add. We do not pipeline it deeper, because every
-added cycle per step adds ``DEGREE`` cycles to the path above.
+added cycle per step adds ``DEGREE`` cycles to the path above. For a determinant the second cycle
+forms the high half both with and without the low half's carry, and that carry selects one, so
+the two 28-bit adds run side by side rather than in series.
 
 
 Numeric formats
@@ -731,13 +733,9 @@ Outline
 -------
 
 The die is a rectangle, 1.4 wide to 1 tall, sized for 52% utilization counted as standard cells
-and macros over the core (the requirements, Floorplan). The outline is not frozen yet. It is
-fixed at RTL freeze from the first placed netlist. Until then it rests on the requirements'
-estimate of about 50,000 cells, taken as 7,000 um2 of standard cells, so the outline below and
-every span and track count derived from it in this section are estimates. The first synthesis
-gave about twice that cell count (104,563 cells at ``DEGREE`` 4), so the outline will grow. The
-floorplan's first figures from the real netlist are kept in the run records (``runs/``), not in
-this specification.
+and macros over the core (the requirements, Floorplan). The outline was fixed at RTL freeze from
+the first placement of the frozen netlist (104,387 cells after synthesis, 14,548 um2 of
+standard cells), and the floorplan settings now hold it.
 
 .. list-table::
    :header-rows: 1
@@ -751,16 +749,14 @@ this specification.
      - 6,224 um2
    * - Macros in all
      - 10,438 um2
-   * - Standard cells, estimate
-     - 7,000 um2
-   * - Core at 52%, (7,000 + 10,438) / 0.52
-     - 33,535 um2
+   * - Standard cells after synthesis and scan
+     - 14,548 um2
    * - Die at 1.4:1, with a core margin of 2.16 um on each side
-     - about 222 x 158 um
+     - 263.088 x 187.920 um (49,439.5 um2)
    * - Core inside it
-     - about 218 x 154 um
+     - 258.768 x 183.600 um
    * - Macro share of the core
-     - 31%
+     - 22%
 
 Regions
 -------
@@ -877,7 +873,7 @@ Upper metal
 
 M7 runs vertically with a 0.064 um pitch and its first track 0.016 um from the die's west edge,
 so about 3,470 M7 tracks cross the 222 um width. Every third track (tracks 0, 3, 6 and so on) is
-reserved for the top, about 1,160 of them, and no block wire, via or pin may land on one (the
+reserved for the top, 1,371 of them, and no block wire, via or pin may land on one (the
 requirements, Manufacturability rules). The other 2,310 carry the clock trunks, the M7 straps of
 the power grid and signal wires. A reserved wire can run the full 158 um height of the block.
 Any M7 wire wider than minimum needs 0.072 um to its neighbours and would reach a reserved
@@ -888,11 +884,22 @@ spacing. The clock trunks use a double-width, double-spacing rule on M6 only.
 Clock tree
 ==========
 
-Clock trunks, from the root down to the last buffer level before the leaf flops, route on M6
-and M7 only. Clock buffers and flops are LVT, and the clock wire estimate uses M6 and M7. An RVT
-tree would be about 26% slower and put the insertion delay near 380 ps against the 350 ps
-target. The SRAM clock pins hang on the register tree. Skew (at most 80 ps) and insertion delay
-(at most 350 ps) are measured at every corner on every run.
+Each clock gets its own tree from OpenROAD's tree builder, with LVT buffers from BUFx4 to
+BUFx16f, sink clusters of up to 30 flops within 60 um, and the builder's latency balancing
+across the three clock gates of ``core_clk``. The SRAM clock pins are taken off before the tree
+is built, since the builder would give them a macro tree of their own clocked well apart from
+their flops. Afterwards each SRAM clock pin gets a buffer of its own beside the pin, fed from
+the net that feeds the nearest leaf buffer of ``core_clk``, so the SRAM is clocked at its flops'
+level of the tree.
+
+Trunks are the clock nets that drive a clock buffer or clock gate, from the root down to the
+last buffer level. They route on M6 and M7, with the double-width, double-spacing rule on M6.
+Leaf nets, from the last buffer to the flops and SRAMs, route as signals. Clock buffers and
+flops are LVT, and the tree's wires are estimated on M6. An RVT tree would be about 26% slower
+and put the insertion delay near 380 ps against the 350 ps target. Skew (at most 80 ps) and
+insertion delay (at most 350 ps) of ``core_clk`` are measured at every corner by
+``make check-clock``, from the clock port to every flop and SRAM clock pin, with the SDC's
+derates and extracted parasitics.
 
 
 Power grid
@@ -990,6 +997,14 @@ whose matrices have zero, negative and tiny diagonals.
 
 ``scripts/fourstate.sh`` simulates the RTL top in Icarus with four-state values and fails when a
 control output is unknown after either reset. It passes on the RTL.
+
+MINV is one flat level, so its timing is flat timing. Sign-off times the whole routed layout in
+each mode and corner with extracted parasitics, and no block timing model takes part. The timing
+models in the hand-off views are built from the same layout for the top.
+
+After layout, ``make check-scan`` traces the eight scan chains in the final netlist and shifts a
+marker and a random sequence through each in shift mode, and ``make check-layout`` holds the
+routed database to the three manufacturability rules, the SLVT share and the utilization.
 
 A mutation run on the bench, on the RTL as it stood shortly before ``DEGREE`` was set to 4,
 killed 28 of 30 mutants over all modules and 17 of 20 in control logic. The mutants are drawn

@@ -3,8 +3,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is core_clk setup at SS with 5% OCV and the
-stated uncertainty, on placement parasitics and ideal clocks. No run has reached routing, so
-overflow is global placement's and no DRC count exists yet.
+stated uncertainty. Up to placement it rests on placement parasitics and ideal clocks, at global
+routing on its parasitics and the built tree, and in a sign-off row on extracted parasitics.
+Overflow is global placement's up to placement and global routing's after it. DRC counts the
+detailed router's own markers.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +56,25 @@ overflow is global placement's and no DRC count exists yet.
      - 0.099
      - none
      - 14,559
+   * - 04 clean placement, first tree
+     - 4e1e12d
+     - placement; clock tree and global routing with flow changes
+     - 0.0 after placement
+     - 0
+     - +6.9
+     - not read
+     - none
+     - 14,690 (placement)
+   * - 05 frozen RTL
+     - 5c06994 to 9980d6e
+     - routed, ECO, GDS, whole sign-off run
+     - -10.5 (sign-off, func SS)
+     - -0.08
+     - -69.3 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router); 2 in sign-off routing
+     - 15,251
 
-Run 04, the committed flow of commit 4e1e12d from a clean build (placement with setup repair in
-one pass), was still in setup repair when these records were written. Its global placement,
-with the corrected crossing bound, started repair at -389.8 ps over 1,379 endpoints, against
--182.5 ps over 1,060 in run 02, so its final figures are not yet known.
+Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
+carried the first clock tree and global routing of the real netlist (run record 04). Run 05
+starts from a clean build of the frozen RTL (run record 05).
