@@ -55,7 +55,12 @@ set sync_first_stages [get_pins *.u_*_sync.stage_first*/D]
 
 # A synchronizer's first stage may go metastable and its second stage resolves it. We bound
 # the wire into it from reg_clk to one core_clk period of functional mode and drop its hold
-# check. The paths from core_clk into the synchronizers, and the qualified configuration
-# words from reg_clk, meet nothing in this mode, so they carry no exception here.
+# check. The paths from core_clk into the synchronizers meet nothing in this mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks reg_clk] -to $sync_first_stages
+
+# The configuration snapshot and the status clear mask are held stable by their four-phase
+# handshakes until the synchronized acknowledge or request arrives. We bound them like the
+# synchronizer inputs, so that they never arrive after the level that qualifies them.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

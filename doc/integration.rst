@@ -109,29 +109,34 @@ height of the block.
 The block's timing is signed off with these tracks empty. The top's wires there run beside
 block M7 wires, including minimum-width clock trunks, since every free M7 track lies beside a
 reserved one. ``make coupling-study`` extracts the routed block with a minimum-width wire on
-every reserved track and times it at SS. The switching case is a Miller-factor bound, with
+every reserved track and times it at SS and FF. The switching case is a Miller-factor bound, with
 the coupling to the top's wires doubled on late paths and dropped on early ones, since the
 timer has no crosstalk delay analysis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - Case at SS (run 05)
-     - Setup WNS
-     - Hold WNS
+   * - Case (run 05)
+     - Setup WNS at SS
+     - Hold WNS at SS
+     - Hold WNS at FF
    * - Tracks empty
      - -15.0 ps
      - -22.0 ps
+     - -68.8 ps
    * - Top wires quiet
      - -22.6 ps
      - -21.5 ps
+     - -66.9 ps
    * - Coupling doubled
      - -52.9 ps
      - -19.6 ps
+     - -63.3 ps
    * - Switching bound
      - -136.0 ps
      - -108.2 ps
+     - -115.2 ps
 
 The top's wires pick up 2,949 fF from 4,476 block nets, 391 fF of it from 125 clock nets. The
 top should keep the reserved tracks over the block quiet, or route slow static signals there,

@@ -187,3 +187,11 @@ What was not run: a second whole sign-off run after the shift SDC and the pendin
 hold repair after the ECO, and the fault tests of the own checks (``make test-checks``,
 ``check-scan-fault``, ``check-abstract-cases``) on this database; they were shown failing on
 their bad inputs during development on the run 04 databases and small designs.
+
+After the run, the shift SDC was changed and timed again with ``signoff run --only
+slack,exceptions``. Leaving the reset synchronizers out of the crossing bound removed the
+-3.42 ns setup miss. Dropping the bounds from reg_clk into core_clk as well, which the whole run
+had reported as matching no path, exposed hold misses on exactly those paths (-191.7 ps at SS,
+``snapshot_tone_count[8]`` into ``u_gram_in.config_tone_count[8]``), so they were restored. The
+reset port into its synchronizer then misses hold in shift by 30.5 ps at SS, since it has no
+minimum input delay there.

@@ -84,8 +84,12 @@ Open, each listed in `signoff/pending` with its figure:
 - Clock trunks leave M6 and M7: the detailed router put 1,283 lower-metal shapes on 68 trunk
   nets away from their pins, although global routing kept them on M6 and M7.
 - The shift mode's bound on the synchronizers' inputs also covered the reset synchronizers,
-  whose ports are timed inputs in that mode (-3.4 ns). `constraints/shift.sdc` now leaves
-  them out; the full run above used the SDC before that change.
+  whose ports are timed inputs in that mode (-3.42 ns). `constraints/shift.sdc` now leaves them
+  out and drops the bounds from core_clk that matched no path. Timing with that SDC
+  (`signoff run --only slack,exceptions`) meets setup in shift, and shows a hold miss of 30.5 ps
+  from `core_rst_n` into its synchronizer, which has no minimum input delay in shift. The
+  exceptions check still finds the two bounds from reg_clk into core_clk matching no path,
+  although without them hold fails on those paths by 191.7 ps; that is not yet understood.
 - Sign-off's routing check found 2 spacing markers on M6 between clock nets beside the nets
   that the ECO routed again, where the router's own count ended at 0.
 - The `rtl` check finds 1,985 registers whose next state differs from the RTL and the reorder
@@ -94,7 +98,10 @@ Open, each listed in `signoff/pending` with its figure:
   It is not yet analysed.
 - The whole run's verdict was SIGNOFF FAIL, because the routing, `rtl` and exceptions misses
   were not yet in `signoff/pending` when it ended. The list is now complete; no whole run has
-  been made since.
+  been made since, only the timing re-run above.
+- `make signoff` has not run from a clean checkout in one piece. Run 05 was a clean build whose
+  later stages were rebuilt as their scripts landed, and its ECO, final stage, views, own checks
+  and the command were started by hand with the committed scripts.
 - The top's wires on the reserved M7 tracks couple to every M7 clock trunk, since every free M7
   track lies beside a reserved one. `make coupling-study` bounds the effect on the routed
   block; the switching case is not met and the timing model assumes quiet tracks.
