@@ -194,5 +194,5 @@ slack,exceptions``. Leaving the reset synchronizers out of the crossing bound re
 had reported as matching no path, exposed hold misses on exactly those paths (-191.7 ps at SS,
 ``snapshot_tone_count[8]`` into ``u_gram_in.config_tone_count[8]``), so they were restored. The
 reset port into its synchronizer then misses hold in shift by 30.5 ps at SS, since it has no
-minimum input delay there. With that SDC the exceptions check passes: the bounds that the whole
-run reported matching no path were those that the reset synchronizers' inclusion had overtaken.
+minimum input delay there. With that SDC the exceptions check passes. Why the whole run reported the two restored bounds
+as matching no path was not worked out.
