@@ -715,8 +715,9 @@ while 1 {
   incr attempts
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/eco_drc.rpt \
-      -verbose 1
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex $trunk_layers end] -droute_end_iter $detail_route_iterations \
+      -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
   } message]
   set messages [utl::teeStringEnd]
   if {!$failed} {

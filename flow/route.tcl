@@ -13,8 +13,10 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -verbose 1
+# The router's layer range spans the trunks, and guides keep the signals below M7
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex $trunk_layers end] -droute_end_iter $detail_route_iterations \
+  -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
 
 # The router's own count of what it left
 set violations 0
