@@ -6,17 +6,15 @@ source $flow_dir/settings/route.tcl
 
 read_libraries $slow_corner
 read_stage $::env(IN_DB)
-set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
 # Fill cells have no pins, so the router sees their rails from the start
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# The router's layer range spans the trunks, and guides keep the signals below M7
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex $trunk_layers end] -droute_end_iter $detail_route_iterations \
-  -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+set_routing_layers -signal $detail_route_layers -clock [join $trunk_layers -]
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/route_drc.rpt \
+  -verbose 1
 
 # The router's own count of what it left
 set violations 0
