@@ -138,6 +138,16 @@ detailed router's own markers.
      - not read
      - 0 (router, every cut-out and the whole block)
      - not read
+   * - 11b trunk repair
+     - not committed (on run 11's routed database)
+     - trunks routed again in groups with every other wire held, first round spliced; router
+       checker on the result, no layout check, extraction or timing
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 408 (router checker on the spliced database, baseline not run)
+     - 15,579 (run 11)
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -151,3 +161,6 @@ one ``make signoff`` from a fresh clone with an empty build folder (run record 1
 11a finds why the detailed router puts the trunks below M6 (its costs, not the plan's rules),
 from run 09's routed database and from routes of three cut-out windows of it; the lower-metal
 spacing that it tried on the trunk rule left 1,066 shapes on the whole block and was not adopted.
+Run 11b routed run 11's offending trunks again in groups after the route and spliced them back.
+The first round's splice put two trunks of different groups in a short on M6, so the stage was
+not committed (run record 11b).
