@@ -148,6 +148,15 @@ detailed router's own markers.
      - not read
      - 408 (router checker on the spliced database, baseline not run)
      - 15,579 (run 11)
+   * - 13 signals below M7
+     - 114df4c, 9e26d0a
+     - routed, stopped in the ECO stage
+     - +14.7 (global routing)
+     - 0
+     - +7.8 (global routing)
+     - 0 (global routing)
+     - 0 (router)
+     - not read
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -164,3 +173,7 @@ spacing that it tried on the trunk rule left 1,066 shapes on the whole block and
 Run 11b routed run 11's offending trunks again in groups after the route and spliced them back.
 The first round's splice put two trunks of different groups in a short on M6, so the stage was
 not committed (run record 11b).
+
+Run 13 routed signals on M2 to M6 to cut their coupling to the top's wires on M7. The detailed
+router, which has one layer range for every net, moved twice run 11's signal length onto M7, and
+the coupling rose from 3,280 to 4,651 fF, so the change was reverted.

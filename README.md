@@ -101,17 +101,26 @@ Open, each own check listed in `signoff/pending` with its figure:
   attempts missed: routing the trunks first in a session of their own (run record 09a, 79
   shapes on 17 nets, the rest of the route not finished within the memory beside the run), and
   three times the minimum spacing for the trunk rule on M3 to M5 (run record 11a, 1,066 shapes
-  on 73 nets on the whole block, not adopted).
+  on 73 nets on the whole block, not adopted). A third, routing the 70 trunks again in groups
+  after the route with every other wire held (run record 11b), left 196 shapes on 16 trunks and
+  a short on M6 between trunks of two groups, and was not adopted. Routing the groups one after
+  another on each other's result is the untried remedy.
 - The top-level routing test (`make check-top-route`, run 11's abstract) routes 1,369 of the
   1,371 reserved-track nets as straight M7 wires. The detailed router moves tracks 1058 and 1059
   onto their neighbours for about 3 um beside line ends of block M7 wires, although straight
-  wires on every track give no violation in its checker. Its fault test,
+  wires on every track give no violation in its checker. One of the block nets beside track
+  1058 is a signal on M7; keeping signals off M7 (run record 13) moved more of them there and
+  was reverted. Its fault test,
   `make check-top-route-fault`, fails on each of its four blocked tracks as it should.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
   bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
   -49.9 ps at FF (-136.0 and -115.2 ps in run 05). The split on run 06 put nearly all of it on
-  the clock nets (integration notes, Reserved M7 tracks). No attempt to reduce it has been run;
-  the top must keep the reserved tracks over the block quiet or static.
+  the clock nets (integration notes, Reserved M7 tracks). On run 11 the extracted coupling
+  follows M7 length, and signals hold 13,783 of its 16,687 um of M7. One attempt to reduce it
+  missed: signals on M2 to M6 in global routing left the detailed router free to put 26,527 um
+  of signal wire on M7, and the coupling rose from 3,280 to 4,651 fF (run record 13, reverted).
+  Barring M7 by obstructions outside the clock nets' guides was started but not finished. The
+  top must keep the reserved tracks over the block quiet or static.
 - Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[237]` to the
   reorder SRAM `u_reorder.u_ram0` (run 11). The ECO stage met it by threshold-voltage swaps of
   61 cells (33 registers and 3 leaf clock buffers) with no new cell or wire. Its second step,
