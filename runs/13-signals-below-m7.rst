@@ -66,6 +66,9 @@ Not run
 
 - Timing after routing, the ECO result, the own checks and sign-off on run 13.
 - A second trial on run 13's global routing barred M7 by routing obstructions outside the clock
-  nets' M7 guides (648 guides, 1,326 obstructions, 10.5% of the gcells left open) in the route
-  stage's session. It was started but not finished before this record, and its result is not
-  known.
+  nets' M7 guides, one gcell column either side (648 guides, 1,326 obstructions, 10.5% of the
+  gcells left open), in the route stage's session at 8 threads. Its first pass ended at 111,165
+  violations against 28,271 without them, and after 11 repair passes (about an hour) it stood
+  at 82, with 4,782 um of wire on M7 against run 11's 16,686 um. It had not finished when this
+  record was written, so neither a clean route, its timing, its coupling nor the trunk rule on
+  it is known.

@@ -119,7 +119,8 @@ Open, each own check listed in `signoff/pending` with its figure:
   follows M7 length, and signals hold 13,783 of its 16,687 um of M7. One attempt to reduce it
   missed: signals on M2 to M6 in global routing left the detailed router free to put 26,527 um
   of signal wire on M7, and the coupling rose from 3,280 to 4,651 fF (run record 13, reverted).
-  Barring M7 by obstructions outside the clock nets' guides was started but not finished. The
+  Barring M7 by obstructions outside the clock nets' guides brought M7 to 4,782 um but had 82
+  router violations left after 11 repair passes and was not finished (run record 13). The
   top must keep the reserved tracks over the block quiet or static.
 - Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[237]` to the
   reorder SRAM `u_reorder.u_ram0` (run 11). The ECO stage met it by threshold-voltage swaps of
