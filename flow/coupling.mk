@@ -52,3 +52,21 @@ check-coupling-fault: $(COUPLING)/quiet.spef
 	grep '^coupling check: func SS FAIL' $(BUILD)/logs/coupling_check_fault.log
 	python3 -c "import json, sys; wns = json.load(open('$(COUPLING_CHECK)/fault/timing_func_SS.json'))['setup']['wns_ps']; \
 	  print(f'coupling check fault: setup {wns} ps with the short clock'); sys.exit(wns > -150)"
+
+# The switching bound split between clock nets and signals, and with the clock nets' coupling
+# scaled, one session a corner
+.PHONY: coupling-split
+COUPLING_SPLIT := $(foreach corner,$(COUPLING_CORNERS),$(COUPLING)/split_$(corner).txt)
+
+coupling-split: $(COUPLING_SPLIT)
+	cat $(COUPLING)/split.json $(COUPLING_SPLIT)
+
+$(COUPLING)/split.json: $(COUPLING)/coupling.json flow/coupling_split.py
+	IN_DB=$(BUILD)/final.odb OUT_DIR=$(COUPLING) openroad -python -no_splash -exit flow/coupling_split.py \
+	  2>&1 | tee $(BUILD)/logs/coupling_split.log
+	test -s $@
+
+$(COUPLING_SPLIT): $(COUPLING)/split_%.txt: $(COUPLING)/split.json flow/coupling_split.tcl $(FUNC_SDC)
+	CORNER=$* IN_DB=$(BUILD)/final.odb OUT_DIR=$(COUPLING) SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/coupling_split.tcl 2>&1 | tee $(BUILD)/logs/coupling_split_$*.log
+	test -s $@
