@@ -61,10 +61,15 @@ COUPLING_SPLIT := $(foreach corner,$(COUPLING_CORNERS),$(COUPLING)/split_$(corne
 coupling-split: $(COUPLING_SPLIT)
 	cat $(COUPLING)/split.json $(COUPLING_SPLIT)
 
-$(COUPLING)/split.json: $(COUPLING)/coupling.json flow/coupling_split.py
-	IN_DB=$(BUILD)/final.odb OUT_DIR=$(COUPLING) openroad -python -no_splash -exit flow/coupling_split.py \
-	  2>&1 | tee $(BUILD)/logs/coupling_split.log
+# QUIET_NETS names nets kept at a factor of 1 in a further case, with all others switching
+QUIET_NETS ?=
+$(COUPLING)/split.json: $(COUPLING)/coupling.json $(BUILD)/stamps/coupling_split
+	IN_DB=$(BUILD)/final.odb OUT_DIR=$(COUPLING) QUIET_NETS="$(QUIET_NETS)" \
+	  openroad -python -no_splash -exit flow/coupling_split.py 2>&1 | tee $(BUILD)/logs/coupling_split.log
 	test -s $@
+
+$(BUILD)/stamps/coupling_split: FORCE
+	@$(STAMP) $@ flow/coupling_split.py "QUIET_NETS=$(QUIET_NETS)"
 
 $(COUPLING_SPLIT): $(COUPLING)/split_%.txt: $(COUPLING)/split.json flow/coupling_split.tcl $(FUNC_SDC)
 	CORNER=$* IN_DB=$(BUILD)/final.odb OUT_DIR=$(COUPLING) SDC=$(FUNC_SDC) \

@@ -22,6 +22,14 @@ cases = {
     "clock_quarter": ((0.5, 0), (2, 0)),
 }
 
+# Nets named in QUIET_NETS stay at 1 in a further case, with every other net switching
+quiet_nets = set(os.environ.get("QUIET_NETS", "").split())
+if quiet_nets:
+    cases["named_quiet"] = ((2, 0), (2, 0))
+else:
+    for side in ("late", "early"):
+        (out_dir / f"split_named_quiet_{side}.spef").unlink(missing_ok=True)
+
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["IN_DB"])
 clock_nets = {net.getName().replace("\\", "") for net in db.getChip().getBlock().getNets()
@@ -47,6 +55,7 @@ top_indices = set()
 section = None
 coupled = {"clock": 0.0, "signal": 0.0}
 cap_scale_ff = None
+quiet_nets_found = set()
 with open(out_dir / "reserved.spef") as spef:
     for line in spef:
         line = line.rstrip("\n")
@@ -88,6 +97,9 @@ with open(out_dir / "reserved.spef") as spef:
             coupled[net_class] += section["coupling"]
             for case, factors in cases.items():
                 late_early = factors[0] if net_class == "clock" else factors[1]
+                if case == "named_quiet" and name in quiet_nets:
+                    late_early = (1, 1)
+                    quiet_nets_found.add(name)
                 for side, factor in zip(("late", "early"), late_early):
                     lines = list(section["lines"])
                     for position, (index, node, value) in section["folded"].items():
@@ -101,9 +113,12 @@ for stream in outputs.values():
 if coupled["clock"] <= 0 or coupled["signal"] <= 0:
     sys.exit(f"coupling split: no coupling on a class of nets: {coupled}")
 
+if quiet_nets - quiet_nets_found:
+    sys.exit(f"coupling split: QUIET_NETS not found with coupling: {sorted(quiet_nets - quiet_nets_found)}")
 if cap_scale_ff is None:
     sys.exit("coupling split: reserved.spef has no *C_UNIT line")
 summary = {f"{net_class}_coupling_ff": round(value * cap_scale_ff, 1) for net_class, value in coupled.items()}
 summary["clock_nets"] = len(clock_nets)
+summary["quiet_nets"] = sorted(quiet_nets)
 (out_dir / "split.json").write_text(json.dumps(summary, indent=2) + "\n")
 print(f"coupling split: {summary}")

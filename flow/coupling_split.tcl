@@ -24,6 +24,9 @@ set cases {
 set lines [list "Coupling split at $corner on [file normalize $::env(IN_DB)], slack in ps" \
   [format "%-14s %10s %10s" case "setup WNS" "hold WNS"]]
 set pairs {}
+if {[file exists $out_dir/split_named_quiet_late.spef]} {
+  lappend cases named_quiet {split_named_quiet_late split_named_quiet_early}
+}
 foreach {case files} $cases {
   lassign $files late early
   foreach name $files {
