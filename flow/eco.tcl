@@ -386,6 +386,15 @@ proc larger_sizes {master} {
       lappend larger [lindex $size 0]
     }
   }
+
+  # Then the same size and the larger ones in SLVT. Where a long net's own wire sets the slew
+  # at its far pins, a larger size in the same threshold voltage may not clear it.
+  foreach name [concat [list $master] $larger] {
+    set fast [regsub {_75t_[A-Z]+$} $name _75t_SL]
+    if {$fast ne $name && [llength [get_lib_cells -quiet */$fast]] && $fast ni $larger} {
+      lappend larger $fast
+    }
+  }
   return $larger
 }
 set slew_nets {}
@@ -707,11 +716,16 @@ proc pin_box {net margin} {
 set window [expr {round($eco_route_window_um * $dbu)}]
 route_scope $rerouted $window
 
+# With no net to route again the router would find no guide at all and stop (DRT-0626)
+set attempts 0
+if {![dict size $rerouted]} {
+  close [open $::env(STAGE_DIR)/eco_drc.rpt w]
+}
+
 # The router can stop on a pin that it finds no access point for (DRT-1231), also on a net that
 # was not changed. That net loses its wires too, global routing gives it guides again, and the
 # router runs again.
-set attempts 0
-while 1 {
+while {[dict size $rerouted]} {
   incr attempts
   utl::teeStringBegin
   set failed [catch {
