@@ -659,6 +659,19 @@ foreach name [dict keys $rerouted] {
 }
 global_route -end_incremental
 
+# A sizing trial that was undone still marks its nets for the incremental global router, which
+# drops their wires (net13675 and net13676 of run 16 went to sign-off open). Every net left
+# with pins and no wire is routed again too.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![dict exists $rerouted [$net getName]]} {
+      puts "eco: [$net getName] has no wires and is routed again"
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+
 # Fill goes back before routing, as in the route stage, and the new cells reach the supplies
 filler_placement $fill_masters
 global_connect
