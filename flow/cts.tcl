@@ -35,25 +35,6 @@ foreach load [$port_net getITerms] {
 $tree_net setSigType CLOCK
 $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
 $port_buffer setPlacementStatus PLACED
-
-# That run ends in one buffer at the core's centre, where every branch of the tree starts.
-# With the gated branches and the register tree fed apart from the port buffer, the run was
-# in neither branch's common path, so the top's wires beside it counted against every check
-# between them. Now reconvergence credit takes it out.
-set centre_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_centre_core_clk]
-set root_net [odb::dbNet_create $block core_clk_centre]
-foreach load [$tree_net getITerms] {
-  if {[$load getInst] ne $port_buffer} {
-    $load disconnect
-    $load connect $root_net
-  }
-}
-[$centre_buffer findITerm A] connect $tree_net
-[$centre_buffer findITerm Y] connect $root_net
-$root_net setSigType CLOCK
-set core [$block getCoreArea]
-$centre_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
-$centre_buffer setPlacementStatus PLACED
 detailed_placement
 
 set_parasitic_estimates
@@ -77,29 +58,6 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_enable \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
-
-# The tree builder starts each of its trees on the centre net with a root buffer of its own,
-# a few microns from the centre buffer (the gated branches' root, and the first buffer of the
-# register tree's delay chain). We take those out, so that the centre buffer is the root and
-# every path keeps the stage count it had with the port buffer as the driver.
-set bypassed 0
-foreach load [$root_net getITerms] {
-  set inst [$load getInst]
-  if {$inst eq $centre_buffer || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output_net [[$inst findITerm Y] getNet]
-  foreach next [$output_net getITerms] {
-    if {[$next getInst] ne $inst} {
-      $next disconnect
-      $next connect $root_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  incr bypassed
-}
-puts "cts: $bypassed root buffers of the tree builder taken out beside the centre buffer"
 
 # Each SRAM clock pin gets a buffer beside it, fed from the input of the nearest leaf buffer
 # of its own clock, so that it is clocked at its flops' level of the tree. Only leaves ahead of
