@@ -714,6 +714,7 @@ set attempts 0
 while 1 {
   incr attempts
   utl::teeStringBegin
+  set_routing_layers -signal $detail_route_layers -clock [join $trunk_layers -]
   set failed [catch {
     detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/eco_drc.rpt \
       -verbose 1
@@ -726,6 +727,7 @@ while 1 {
   if {![llength $pins] || $attempts >= $eco_route_attempts} {
     error "eco: detailed routing failed: $message"
   }
+  set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
   global_route -start_incremental
   foreach {line pin} $pins {
     # The router prints the database's name, whose bus brackets may be escaped

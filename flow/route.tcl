@@ -6,13 +6,13 @@ source $flow_dir/settings/route.tcl
 
 read_libraries $slow_corner
 read_stage $::env(IN_DB)
-set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
 # Fill cells have no pins, so the router sees their rails from the start
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+set_routing_layers -signal $detail_route_layers -clock [join $trunk_layers -]
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $::env(STAGE_DIR)/route_drc.rpt \
   -verbose 1
 

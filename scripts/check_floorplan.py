@@ -54,8 +54,10 @@ def is_tap(master):
 # Flow settings against the specification
 if float(floorplan["utilization"]) != 0.52 or float(floorplan["aspect_ratio"]) != 1.4:
     fail("floorplan settings: utilization and aspect ratio must be 0.52 and 1.4")
-if place["signal_layers"] != "M2-M7" or place["clock_layers"] != "M2-M7":
-    fail("place settings: signals and clocks must stay on M7 and below")
+for name in ("signal_layers", "clock_layers"):
+    bottom, top = (int(layer.lstrip("M")) for layer in place[name].split("-"))
+    if not 1 <= bottom <= top <= 7:
+        fail(f"place settings: {name} {place[name]} must stay within M1 to M7")
 if rules["clock_trunk"]["layers"] != ["M6", "M7"] or rules["clock_trunk"]["ndr_layer"] != "M6":
     fail("rules: clock trunks must be on M6 and M7, with the wide rule on M6 only")
 

@@ -1,7 +1,9 @@
 # Placement
 
 set place_density 0.60
-set signal_layers M2-M7
+# Signals stay off M7. Every free M7 track lies beside a reserved one, so a signal there couples
+# to the top's wire, and its line ends crowd the reserved tracks. M7 keeps the trunks and straps.
+set signal_layers M2-M6
 set clock_layers M2-M7
 set scan_chains 8
 set report_paths 5
