@@ -35,6 +35,25 @@ foreach load [$port_net getITerms] {
 $tree_net setSigType CLOCK
 $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
 $port_buffer setPlacementStatus PLACED
+
+# That run ends in one buffer at the core's centre, where every branch of the tree starts.
+# With the gated branches and the register tree fed apart from the port buffer, the run was
+# in neither branch's common path, so the top's wires beside it counted against every check
+# between them. Now reconvergence credit takes it out.
+set centre_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_centre_core_clk]
+set root_net [odb::dbNet_create $block core_clk_centre]
+foreach load [$tree_net getITerms] {
+  if {[$load getInst] ne $port_buffer} {
+    $load disconnect
+    $load connect $root_net
+  }
+}
+[$centre_buffer findITerm A] connect $tree_net
+[$centre_buffer findITerm Y] connect $root_net
+$root_net setSigType CLOCK
+set core [$block getCoreArea]
+$centre_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$centre_buffer setPlacementStatus PLACED
 detailed_placement
 
 set_parasitic_estimates
