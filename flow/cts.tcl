@@ -78,6 +78,29 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_enable \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 
+# The tree builder starts each of its trees on the centre net with a root buffer of its own,
+# a few microns from the centre buffer (the gated branches' root, and the first buffer of the
+# register tree's delay chain). We take those out, so that the centre buffer is the root and
+# every path keeps the stage count it had with the port buffer as the driver.
+set bypassed 0
+foreach load [$root_net getITerms] {
+  set inst [$load getInst]
+  if {$inst eq $centre_buffer || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  foreach next [$output_net getITerms] {
+    if {[$next getInst] ne $inst} {
+      $next disconnect
+      $next connect $root_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr bypassed
+}
+puts "cts: $bypassed root buffers of the tree builder taken out beside the centre buffer"
+
 # Each SRAM clock pin gets a buffer beside it, fed from the input of the nearest leaf buffer
 # of its own clock, so that it is clocked at its flops' level of the tree. Only leaves ahead of
 # the clock gates qualify, since the SRAMs' clock is never gated.
