@@ -156,9 +156,10 @@ column also names that run and whether its check passed.
        the ECO stage also times FF on that extraction (run record 11). ``make check-views``
        holds the models from that extraction to the block's own timing, and passes in run 11.
        The switching case stays open: the bound of ``make coupling-study`` reads setup -81.2 ps
-       at SS and hold -49.9 ps at FF on run 11's database (run record 11), and its split by net
-       class on run 06 puts nearly all of it on the clock nets (integration notes, Reserved M7
-       tracks).
+       at SS and hold -49.9 ps at FF on run 11's database (run record 11). ``make coupling-split``
+       on that database puts nearly all of it on the clock nets (run record 14). Three attempts
+       missed (run records 13, 14 and 16); the best, a tree rooted at the core's centre, read
+       -53.5 ps setup at SS and -43.3 ps hold at FF in run 16, which was not adopted.
    * - S3
      - Asynchronous reset assertion changes ``gram_ready``, ``inv_valid`` and ``csr_ack`` inside
        the neighbours' setup window.

@@ -280,8 +280,17 @@ study's extraction keeps coupling down to 0.001 fF, so its first row differs fro
 
 In run 11 the switching bound misses setup at SS at 128 endpoints, the worst the reorder SRAM
 ``u_reorder.u_ram2`` write data and the input registers ``u_gram_in.beat_data``, and hold at FF at
-1,384 endpoints, the worst the reorder SRAM write data and scan inputs. Nothing has been tried
-yet to reduce it.
+1,384 endpoints, the worst the reorder SRAM write data and scan inputs.
+
+``make coupling-split`` splits the bound on run 11 (run record 14). With only the clock nets
+switching it reads -64.2 ps setup at SS and -47.1 ps hold at FF, with only the signals -21.3 and
+-6.1 ps. The clock nets hold 423.9 of the 3,280.4 fF, on their M7 trunk segments, and every
+free M7 track lies beside a reserved one, so no route of the trunks avoids the top's wires.
+Three changes were tried and none was adopted (run records 13, 14 and 16). The best, a tree
+rooted at the core's centre so that the run from the port is common to every branch, read
+-53.5 ps setup and -9.4 ps hold at SS and -43.3 ps hold at FF (run 16). Its worst hold path
+at FF starts at the ``scan_in[1]`` port, whose input delay counts from a register's clock and
+so shares no clock path with the capturing flop.
 
 On run 06's database the study was split by which nets switch. The folded extraction differs
 from the quiet one only in the coupling to the top's wires, on every net. At SS, in ``func``,

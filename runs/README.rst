@@ -157,6 +157,33 @@ detailed router's own markers.
      - 0 (global routing)
      - 0 (router)
      - not read
+   * - 14 M7 bar, and the switching bound split
+     - cf72c18 (route stage on run 13's global routing); 0da8e72 (split on run 11)
+     - detailed routing stopped at pass 13 with 69 violations; split timed on run 11's database
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global routing, run 13)
+     - 69 when stopped
+     - not read
+   * - 15 M7 bar with the centre root
+     - 6dd52f5 to ec166e5
+     - routed and measured, see run record 16
+     - see run record 16
+     - see run record 16
+     - see run record 16
+     - not read
+     - 0 (router)
+     - not read
+   * - 16 centre root
+     - f68f68d to the ECO stage, 63fb532 from it
+     - routed, ECO, GDS, views, own checks, whole sign-off run: SIGNOFF FAIL (two open nets)
+     - +2.5 (global routing)
+     - 0
+     - +1.7 (ECO input, FF, after swaps)
+     - 0 (global routing)
+     - 0 (router)
+     - 15,567
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -177,3 +204,12 @@ not committed (run record 11b).
 Run 13 routed signals on M2 to M6 to cut their coupling to the top's wires on M7. The detailed
 router, which has one layer range for every net, moved twice run 11's signal length onto M7, and
 the coupling rose from 3,280 to 4,651 fF, so the change was reverted.
+
+Run record 14 splits run 11's switching bound by net class: the clock nets carry nearly all of
+it, and the run from the port buffer to the tree's centre the largest part. It also keeps the
+two unfinished routes with M7 barred to signals and the probes of the top-level route test. Run
+16 rooted the tree at the core's centre. It improved the switching bound but missed setup at SS
+with the top's wires quiet, and two nets reached sign-off open after the ECO stage's sizing
+trials, so it was not adopted; the ECO stage's two faults are fixed (run record 16). Run 15
+carried the centre root and the M7 bar together and was routed and checked in its own folder
+(run record 16).

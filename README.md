@@ -28,9 +28,16 @@ Version 1.1 is the design and flow of commit `7c4fef1`, built by run 11 (run rec
 with an empty build folder, 2 hours 24 minutes. The figures below are run 11's unless a row
 names another run. The signoff command's verdict is SIGNOFF PASS (28 checks passed), in `func`
 and `shift` at SS, TT and FF, and with `--release` on the same database SIGNOFF PASS (29 checks
-passed, the record check included). Two of the project's own checks stay open: the clock trunks leave
-M6 and M7 in places, and the top-level routing test moves two of the 1,371 reserved-track wires
-(below). Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by 3.6 ps.
+passed, the record check included). The design is not signed off: two of the project's own
+checks stay open (the clock trunks leave M6 and M7 in places, and the top-level routing test
+moves two of the 1,371 reserved-track wires), and the block misses timing when the top's wires on
+the reserved tracks switch (below). Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
+3.6 ps.
+
+The flow at the head of this repository is release 1.1's except for two fixes to the ECO stage
+(commits `63fb532` and `008630d`, run record 16). Run 11's ECO stage found nothing to repair and
+passed its database through unchanged, so the fixes do not touch release 1.1's figures; no whole
+run of the head has been made.
 
 ## Targets and results
 
@@ -67,6 +74,7 @@ power.
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
 | The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | 1,369 of 1,371 straight, no violation | `make check-top-route` |
 | Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: hold +4.0 ps at FF, setup +5.6 ps at SS (func) | `make check-coupling` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps; best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
 | Clock trunks on M6 and M7 only | no lower metal away from pins | 1,036 shapes on 70 of 113 trunk nets | `make check-layout` |
 | One free site beside every cell with five or more signal pins | all | all 25,244 | `make check-layout` |
@@ -108,20 +116,35 @@ Open, each own check listed in `signoff/pending` with its figure:
 - The top-level routing test (`make check-top-route`, run 11's abstract) routes 1,369 of the
   1,371 reserved-track nets as straight M7 wires. The detailed router moves tracks 1058 and 1059
   onto their neighbours for about 3 um beside line ends of block M7 wires, although straight
-  wires on every track give no violation in its checker. One of the block nets beside track
-  1058 is a signal on M7; keeping signals off M7 (run record 13) moved more of them there and
-  was reverted. Its fault test,
+  wires on every track give no violation in its checker. Run record 14 found that the test
+  passes when either of the two block wires that flank track 1058 is taken out of the abstract
+  (a signal and a clock trunk), while 37 other tracks with line ends on both sides pass. Keeping
+  signals off M7 in global routing (run 13) moved more signal wire onto M7 and was reverted; run
+  16's different routing moved track 249 instead, which has no such pair of line ends; run 15,
+  with M7 barred to signals, is given in run record 16. Its fault test,
   `make check-top-route-fault`, fails on each of its four blocked tracks as it should.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
   bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
-  -49.9 ps at FF (-136.0 and -115.2 ps in run 05). The split on run 06 put nearly all of it on
-  the clock nets (integration notes, Reserved M7 tracks). On run 11 the extracted coupling
-  follows M7 length, and signals hold 13,783 of its 16,687 um of M7. One attempt to reduce it
-  missed: signals on M2 to M6 in global routing left the detailed router free to put 26,527 um
-  of signal wire on M7, and the coupling rose from 3,280 to 4,651 fF (run record 13, reverted).
-  Barring M7 by obstructions outside the clock nets' guides brought M7 to 4,782 um but had 82
-  router violations left after 11 repair passes and was not finished (run record 13). The
-  top must keep the reserved tracks over the block quiet or static.
+  -49.9 ps at FF (-136.0 and -115.2 ps in run 05). `make coupling-split` on the same database
+  puts nearly all of it on the clock nets (423.9 of the 3,280.4 fF): with only the clock nets
+  switching it reads -64.2 / -47.1 ps, with only the signals -21.3 / -6.1 ps, and even a
+  quarter of the clock nets' coupling leaves -34.8 / -16.5 ps (run record 14). The trunks must
+  run on M7 beside reserved tracks, since every free M7 track lies next to one. Three attempts
+  missed. Signals on M2 to M6 in global routing put more signal wire on M7, not less (run 13,
+  reverted). M7 barred to signals outside the clock nets' corridors routed cleanly only in run
+  15 (run records 14 and 16), and can recover at most the signals' share. A tree rooted at the
+  core's centre, so that the run from the port is common to every branch, gave the best
+  figures, setup -53.5 ps and hold -9.4 ps at SS and hold -43.3 ps at FF, the last on a scan
+  input port path, which no tree shares (run 16, run record 16). Run 16 missed setup at SS by
+  5.9 ps with the top's wires quiet and was not adopted. The top must keep the reserved tracks
+  over the block quiet or static.
+- The ECO stage cannot clear a slew failure that a net's own wire sets: run 16's router took
+  `net13675` (114 loads) round the east reorder pair with three times run 11's wire, and no
+  size of its driver brought the far pins under 320 ps. The stage only sizes drivers, since
+  buffering a routed net cost far more than it gained in earlier trials (run record 11). Two
+  faults that this case showed are fixed: the stage no longer calls the router with nothing to
+  route, and a net whose wires the incremental global route dropped is routed again (run record
+  16).
 - Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[237]` to the
   reorder SRAM `u_reorder.u_ram0` (run 11). The ECO stage met it by threshold-voltage swaps of
   61 cells (33 registers and 3 leaf clock buffers) with no new cell or wire. Its second step,
@@ -142,8 +165,8 @@ Open, each own check listed in `signoff/pending` with its figure:
   of its fault cases fail and itself fails on its clean case, which is run 11's database with
   the trunk shapes above.
 
-The signoff command signs the block off (SIGNOFF PASS, run 11); the two own checks above stay
-open.
+The signoff command passes the block (SIGNOFF PASS, run 11), but the design is not signed off:
+the two own checks above stay open, and the switching bound is missed.
 
 ## Layout of the repository
 
@@ -196,8 +219,11 @@ reserved M7 track across the abstract), `check-views` (each timing model against
 own port timing), `check-coupling` (timing with a grounded wire on every reserved M7 track) and
 `scripts/fourstate.sh`; each has a fault test (`make test-checks`, `check-scan-fault`,
 `check-abstract-cases`, `check-top-route-fault`, `check-views-fault`, `check-coupling-fault`).
-`make coupling-study` bounds the effect of switching wires on the reserved tracks. Build output goes to `build/`.
+`make coupling-study` bounds the effect of switching wires on the reserved tracks, and
+`make coupling-split` splits that bound between clock nets and signals (`QUIET_NETS="..."`
+keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks of an abstract
+with block M7 line ends on both sides. Build output goes to `build/`.
 `THREADS` (8) pins the flow's threads, `SIGNOFF_JOBS` (8) the command's jobs, and
 `SIGNOFF_ARGS` passes options such as `--record` to it.
-`runs/signoff.csv` holds the main figures of the last whole run, written by
+`runs/signoff.csv` holds the main figures of release 1.1's run (run 11), written by
 `signoff run signoff/minv.toml --record`.
