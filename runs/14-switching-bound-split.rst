@@ -109,7 +109,7 @@ have block M7 line ends on both sides within 0.1 um of each other in y (65 withi
 counted by ``scripts/line_end_pairs.py``), and only track 1058 detours. There the two wires face each other twice, at y 70.7 to 70.9 and at
 73.5 to 73.6 um, with block M6 shapes under the track between, so the top's wire runs 2.7 um
 through a slot closed at both ends on both sides. Taking signals off M7 would remove the west
-wire, which run 15 tests.
+wire; run 15 did so, and other tracks moved instead (run record 16).
 
 Not run
 =======

@@ -26,8 +26,11 @@ ahead on release 1.1's routing, without the M7 bar:
   stage (below).
 - The same command at 63fb532 in the same folder, from the ECO stage on, to SIGNOFF FAIL.
 
-Run 15 was later taken through detailed routing and the own checks in its own folder at
-ec166e5 (results below).
+Run 15 was later taken on at ec166e5 in its own folder, after run 16's detailed routing, to a
+clean route (0 violations after about 85 minutes at 6 threads). Its ECO stage was stopped by
+the kernel for memory while a second ECO session ran beside it, so it has no final database.
+Its abstract was written from the routed database instead, for the top-level route test, and
+``make coupling-split`` timed its routed database.
 
 Results
 =======
@@ -77,6 +80,27 @@ Results
 
 The switching figures come from ``make coupling-split`` run by hand on run 16's final database.
 
+Run 15, routed, before its ECO stage, beside run 16 at the same point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed database, before the ECO stage)
+     - Run 16
+     - Run 15 (with the M7 bar)
+   * - Coupling to the top's wires, all / clock nets (fF)
+     - 3,264.9 / 412.4
+     - 1,607.1 / 410.3
+   * - Setup SS, top's wires quiet (ps)
+     - -5.9
+     - -19.4
+   * - Switching bound, setup SS / hold SS / hold FF (ps)
+     - -53.5 / -9.6 / -43.2
+     - -55.5 / -30.5 / -65.5
+   * - ``check_top_route.py`` on the abstract
+     - track 249 moves
+     - tracks 249, 1256 and 1257 move
+
 Diagnosis
 =========
 
@@ -117,7 +141,13 @@ sign-off open::
 
 008630d routes every net left with pins and no wire again. A trial of the ECO stage at that
 commit on run 16's ECO input found both nets (``eco: net13675 has no wires and is routed
-again``); its routing result is given below if it finished.
+again``). With every net keeping its guides, as the stage's settings ask, the router's first
+pass left 57 violations, and the trial was stopped there because memory ran short beside run
+15. Whether the stage closes such a case is not known.
+
+The M7 bar halved the coupling to the top's wires, but the clock nets' share stayed, and with
+the signals moved to M2 to M6 setup at SS fell to -19.4 ps with the wires quiet. It neither
+helped the bound nor the top-level route test.
 
 The top-level route test moved track 249 in run 16 and not 1058 or 1059. Track 249 has no block
 line ends on both sides within 0.1 um (``scripts/line_end_pairs.py`` on run 16's abstract), so
@@ -133,6 +163,7 @@ switching bound, and the ECO stage's two faults are listed with it.
 Not run
 =======
 
-- A whole run with the centre root and a clean ECO stage.
+- A whole run with the centre root and a clean ECO stage, and run 15's ECO stage and own
+  checks.
 - Setup repair with the top's wires quiet, which the centre root would need.
 - ``make test-faults`` on run 16.

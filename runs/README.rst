@@ -168,10 +168,10 @@ detailed router's own markers.
      - not read
    * - 15 M7 bar with the centre root
      - 6dd52f5 to ec166e5
-     - routed and measured, see run record 16
-     - see run record 16
-     - see run record 16
-     - see run record 16
+     - routed; ECO stage stopped for memory; abstract from the routed database
+     - -15.8 (ECO input)
+     - not read
+     - -7.8 (ECO input, FF)
      - not read
      - 0 (router)
      - not read

@@ -120,8 +120,8 @@ Open, each own check listed in `signoff/pending` with its figure:
   passes when either of the two block wires that flank track 1058 is taken out of the abstract
   (a signal and a clock trunk), while 37 other tracks with line ends on both sides pass. Keeping
   signals off M7 in global routing (run 13) moved more signal wire onto M7 and was reverted; run
-  16's different routing moved track 249 instead, which has no such pair of line ends; run 15,
-  with M7 barred to signals, is given in run record 16. Its fault test,
+  16's different routing moved track 249 instead, which has no such pair of line ends; and run
+  15, with M7 barred to signals, moved tracks 249, 1256 and 1257 (run record 16). Its fault test,
   `make check-top-route-fault`, fails on each of its four blocked tracks as it should.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
   bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
@@ -131,8 +131,9 @@ Open, each own check listed in `signoff/pending` with its figure:
   quarter of the clock nets' coupling leaves -34.8 / -16.5 ps (run record 14). The trunks must
   run on M7 beside reserved tracks, since every free M7 track lies next to one. Three attempts
   missed. Signals on M2 to M6 in global routing put more signal wire on M7, not less (run 13,
-  reverted). M7 barred to signals outside the clock nets' corridors routed cleanly only in run
-  15 (run records 14 and 16), and can recover at most the signals' share. A tree rooted at the
+  reverted). M7 barred to signals outside the clock nets' corridors routed cleanly in run 15
+  and halved the coupling, but the bound stayed (setup -55.5 ps at SS, hold -65.5 ps at FF,
+  routed database) and setup at SS fell to -19.4 ps with the wires quiet (run record 16). A tree rooted at the
   core's centre, so that the run from the port is common to every branch, gave the best
   figures, setup -53.5 ps and hold -9.4 ps at SS and hold -43.3 ps at FF, the last on a scan
   input port path, which no tree shares (run 16, run record 16). Run 16 missed setup at SS by
