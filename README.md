@@ -133,16 +133,18 @@ Open, each own check listed in `signoff/pending` with its figure:
   missed. Signals on M2 to M6 in global routing put more signal wire on M7, not less (run 13,
   reverted). M7 barred to signals outside the clock nets' corridors routed cleanly in run 15
   and halved the coupling, but the bound stayed (setup -55.5 ps at SS, hold -65.5 ps at FF,
-  routed database) and setup at SS fell to -19.4 ps with the wires quiet (run record 16). A tree rooted at the
-  core's centre, so that the run from the port is common to every branch, gave the best
+  routed database) and setup at SS fell to -19.4 ps with the wires quiet (run record 16). A
+  tree rooted at the core's centre, so that the run from the port is common to every branch,
+  gave the best
   figures, setup -53.5 ps and hold -9.4 ps at SS and hold -43.3 ps at FF, the last on a scan
   input port path, which no tree shares (run 16, run record 16). Run 16 missed setup at SS by
   5.9 ps with the top's wires quiet and was not adopted. The top must keep the reserved tracks
   over the block quiet or static.
 - The ECO stage cannot clear a slew failure that a net's own wire sets: run 16's router took
   `net13675` (114 loads) round the east reorder pair with three times run 11's wire, and no
-  size of its driver brought the far pins under 320 ps. The stage only sizes drivers, since
-  buffering a routed net cost far more than it gained in earlier trials (run record 11). Two
+  size of its driver brought the far pins under 320 ps. The stage only sizes drivers for slew,
+  since the resizer's own repair, tried on an earlier routed database, put 83 buffers into 17
+  nets that missed by 1 ps and left setup 600 ps worse. Two
   faults that this case showed are fixed: the stage no longer calls the router with nothing to
   route, and a net whose wires the incremental global route dropped is routed again (run record
   16).
