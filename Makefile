@@ -28,7 +28,7 @@ MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x25
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 COMMON := flow/common.tcl flow/settings/kit.tcl $(RULES_DIR)/rules.tcl
 
-.PHONY: ci rules synth floorplan global_place legal place cts global_route route eco final ci-flow check-floorplan early signoff \
+.PHONY: ci rules synth floorplan global_place legal place cts global_route route route_trunks eco final ci-flow check-floorplan early signoff \
   clean-flow FORCE
 FORCE:
 
@@ -106,9 +106,19 @@ $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global_route.odb $(COMMON) flow/route.tcl flow/settings/place.tcl \
 	  flow/settings/route.tcl
 
+# Clock trunks that the detailed router took below M6 away from their pins, routed again on
+# M6/M7 with every other wire held, one group after another (flow/trunk_repair.sh)
+route_trunks: $(BUILD)/route_trunks.odb
+$(BUILD)/route_trunks.odb: $(BUILD)/stamps/route_trunks
+	BUILD=$(BUILD) THREADS=$(THREADS) flow/trunk_repair.sh $(BUILD)/route.odb $@ $(BUILD)/trunks \
+	  2>&1 | tee $(BUILD)/logs/route_trunks.log
+$(BUILD)/stamps/route_trunks: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/trunk_repair.sh flow/trunk_repair.py flow/routed_wires.py \
+	  flow/settings/trunks.tcl
+
 # Repair of the routed database on its own extraction, and the result's timing on a fresh one
 eco: $(BUILD)/eco.odb $(BUILD)/eco_timing.json
-$(BUILD)/route.spef: $(BUILD)/route.odb flow/parasitics.tcl
+$(BUILD)/route.spef: $(BUILD)/route_trunks.odb flow/parasitics.tcl
 	IN_DB=$< OUT_SPEF=$@ \
 	  $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(BUILD)/logs/route_parasitics.log
 # ECO_HOLD_MARGIN_PS raises the hold trigger and margin, which forces a repair
@@ -118,18 +128,18 @@ ECO_HOLD_MARGIN_PS ?=
 ROUTE_COUPLING := $(BUILD)/route_coupling
 $(ROUTE_COUPLING)/quiet.spef: $(BUILD)/stamps/route_coupling
 	mkdir -p $(ROUTE_COUPLING)
-	IN_DB=$(BUILD)/route.odb OUT_DIR=$(ROUTE_COUPLING) \
+	IN_DB=$(BUILD)/route_trunks.odb OUT_DIR=$(ROUTE_COUPLING) \
 	  $(OPENROAD) flow/coupling.tcl 2>&1 | tee $(BUILD)/logs/route_coupling.log
-$(BUILD)/stamps/route_coupling: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/coupling.tcl
+$(BUILD)/stamps/route_coupling: $(BUILD)/route_trunks.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) flow/coupling.tcl
 # First step: threshold-voltage swaps only, timed on the routed extraction, which they leave
 # valid, and on the one with the top's wires
 $(BUILD)/eco_vt.odb: $(BUILD)/stamps/eco_vt $(BUILD)/route.spef $(ROUTE_COUPLING)/quiet.spef
-	IN_DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef QUIET_SPEF=$(ROUTE_COUPLING)/quiet.spef \
+	IN_DB=$(BUILD)/route_trunks.odb SPEF=$(BUILD)/route.spef QUIET_SPEF=$(ROUTE_COUPLING)/quiet.spef \
 	  OUT_DB=$@ SDC=$(FUNC_SDC) ECO_STEP=vt \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_vt.log
-$(BUILD)/stamps/eco_vt: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
+$(BUILD)/stamps/eco_vt: $(BUILD)/route_trunks.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
 	  flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/eco.tcl
 # Second step: new cells and wires for what is left
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco $(BUILD)/route.spef
