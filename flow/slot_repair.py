@@ -1,0 +1,290 @@
+# Signal wires beside a reserved M7 track routed again off M7 where the top's wire detoured
+#
+# Three steps, each a session of its own (SLOT_STEP):
+#   plan    reads the top-level route test's routed DEF (TOP_ROUTE_DIR) for the tracks whose
+#           wire left its track and the y range of each detour, and the routed database for the
+#           signal nets with M7 on a track next to a moved one in that range; writes the plan
+#           and the database as DEF
+#   route   reads the DEF, makes every other routed net special with its shapes as special
+#           wires, bars M7 in a window around each slot, and routes the chosen nets on their
+#           guides
+#   splice  copies the new wires into the routed database, checks that every other wire is
+#           unchanged, and writes it
+
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+FLOW = Path(__file__).resolve().parent
+sys.path[:0] = [str(FLOW), str(FLOW.parent / "scripts")]
+from check_top_route import def_statements, segments  # noqa: E402
+from routed_wires import named_shapes, raw_wire, read_db, replay, router_markers, wire_items, wire_shapes  # noqa: E402
+
+STEP = os.environ["SLOT_STEP"]
+WORK = Path(os.environ["WORK_DIR"])
+rules = json.loads((Path(os.environ["RULES_DIR"]) / "rules.json").read_text())
+reserved = rules["reserved_tracks"]
+route_settings = dict(re.findall(r"^set (\w+) (\S+)$", (FLOW / "settings" / "route.tcl").read_text(), re.M))
+
+# A block wire counts as flanking a moved track when it reaches this close to the detour in y
+FLANK_REACH_UM = 0.2
+# M7 is barred over the detour's y range grown by this margin, and this far either side of the
+# track, which is five reserved tracks each way, so that the new wire cannot simply take the
+# next free M7 track beside the same slot
+BAR_MARGIN_UM = 1.0
+BAR_HALF_WIDTH_UM = 1.0
+# Guides of the rerouted nets on M7 inside a window are copied to these layers, so that the
+# router has a path around the barred M7 within its guides
+DETOUR_LAYERS = ["M5", "M6"]
+
+
+def moved_tracks(top_route_dir, dbu):
+    """(index, x, y0, y1) in block coordinates of each reserved-track net of the test that is not
+    one straight M7 wire, y0 to y1 spanning every shape of it off its own track."""
+    text = (top_route_dir / "routed.def").read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    if units != dbu:
+        sys.exit(f"slot_repair: the test's DEF has {units} units a micron, the database {dbu}")
+    placed = re.fullmatch(r"- \S+ \S+ \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) N", def_statements(text, "COMPONENTS")[0])
+    block_x, block_y = int(placed.group(1)), int(placed.group(2))
+    step = round(reserved["every"] * reserved["pitch_um"] * dbu)
+    first = round(reserved["offset_um"] * dbu)
+    moved = []
+    for item in def_statements(text, "NETS"):
+        found = re.match(r"- track_(\d+) .*\+ ROUTED (.*)$", item)
+        if not found:
+            continue
+        index = int(found.group(1))
+        x = block_x + first + index * step
+        ys = []
+        for layer, points, others in segments(found.group(2)):
+            resolved = []
+            for point in points:
+                previous = resolved[-1] if resolved else (None, None)
+                resolved.append(tuple(previous[axis] if value == "*" else int(value)
+                                      for axis, value in enumerate(point[:2])))
+            if layer == reserved["layer"] and not others and all(px == x for px, _ in resolved):
+                continue
+            ys += [py for _, py in resolved]
+        if ys:
+            moved.append((index, x - block_x, min(ys) - block_y, max(ys) - block_y))
+    return sorted(moved)
+
+
+def is_clock(net):
+    if net.getSigType() == "CLOCK":
+        return True
+    rule = net.getNonDefaultRule()
+    if rule is not None and rule.getName() == rules["clock_trunk"]["ndr_name"]:
+        return True
+    return any(iterm.getMTerm().getSigType() == "CLOCK" for iterm in net.getITerms())
+
+
+def wire_figures(wire, dbu):
+    layers = sorted({item[1].getName() for item in wire_items(wire) if item[0] == "rect"})
+    m7 = sum(max(item[4] - item[2], item[5] - item[3]) for item in wire_items(wire)
+             if item[0] == "rect" and item[1].getName() == reserved["layer"])
+    return {"length_um": wire.getLength() / dbu, "layers": layers, "m7_um": m7 / dbu}
+
+
+def plan():
+    db = read_db(os.environ["IN_DB"])
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    moved = moved_tracks(Path(os.environ["TOP_ROUTE_DIR"]), dbu)
+    pitch = round(reserved["pitch_um"] * dbu)
+    reach = round(FLANK_REACH_UM * dbu)
+    margin = round(BAR_MARGIN_UM * dbu)
+    half_width = round(BAR_HALF_WIDTH_UM * dbu)
+    print(f"slot_repair: {len(moved)} tracks moved in the top-level route test")
+
+    # M7 shapes of routed nets on the tracks next to each moved track
+    beside = {x + side: [] for _, x, _, _ in moved for side in (-pitch, pitch)}
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        for layer, x0, y0, x1, y1 in wire_shapes(net.getWire()):
+            centre = (x0 + x1) // 2
+            if layer.getName() == reserved["layer"] and centre in beside and x1 - x0 < 2 * pitch:
+                beside[centre].append((net, y0, y1))
+
+    tracks = []
+    nets = {}
+    for index, x, y0, y1 in moved:
+        flanking = {}
+        for side in (-pitch, pitch):
+            for net, shape_y0, shape_y1 in beside[x + side]:
+                if shape_y1 >= y0 - reach and shape_y0 <= y1 + reach:
+                    flanking.setdefault(net.getName(), net)
+        signals = sorted(name for name, net in flanking.items() if not is_clock(net))
+        clocks = sorted(name for name, net in flanking.items() if is_clock(net))
+        window = [x - half_width, y0 - margin, x + half_width, y1 + margin] if signals else None
+        print(f"slot_repair: track {index} (x {x / dbu:.3f} um), detour y {y0 / dbu:.3f} to {y1 / dbu:.3f} um: "
+              f"signals {' '.join(signals) or 'none'}, clock nets left as they are {' '.join(clocks) or 'none'}")
+        tracks.append({"index": index, "x": x, "detour": [y0, y1], "signals": signals, "clocks": clocks,
+                       "window": window})
+        for name in signals:
+            nets[name] = flanking[name]
+
+    targets = {}
+    for name, net in sorted(nets.items()):
+        guides = [(guide.getLayer().getName(),
+                   guide.getViaLayer().getName() if guide.getViaLayer() else None,
+                   [guide.getBox().xMin(), guide.getBox().yMin(), guide.getBox().xMax(), guide.getBox().yMax()],
+                   guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper())
+                  for guide in net.getGuides()]
+        if not guides:
+            sys.exit(f"slot_repair: {name} has no guides")
+        targets[name] = {"guides": guides, "before": wire_figures(net.getWire(), dbu)}
+    (WORK / "plan.json").write_text(json.dumps({"tracks": tracks, "targets": targets}, indent=1))
+    if targets:
+        odb.write_def(block, str(WORK / "route.def"))
+
+
+def overlaps(box, window):
+    return box[0] < window[2] and box[2] > window[0] and box[1] < window[3] and box[3] > window[1]
+
+
+def route():
+    from openroad import Design, Tech
+    plan_data = json.loads((WORK / "plan.json").read_text())
+    members = set(plan_data["targets"])
+    if not members:
+        sys.exit("slot_repair: the plan names no net to route")
+    windows = [track["window"] for track in plan_data["tracks"] if track["window"]]
+    # The Tech object must outlive the Design, or the first Tcl command crashes
+    tech_object = Tech()
+    design = Design(tech_object)
+
+    def tcl(command):
+        # A Tcl error ends the session
+        design.evalTclString(f"if {{[catch {{{command}}} message]}} {{puts \"slot_repair: $message\"; exit 1}}")
+
+    tcl(f"source {FLOW}/common.tcl")
+    tcl(f"source {FLOW}/settings/place.tcl")
+    tcl("read_kit_lefs")
+    tcl(f"read_def {WORK / 'route.def'}")
+    block = design.getBlock()
+    tech = block.getTech()
+
+    # Every other routed net becomes special, with its segments, patches and vias as special
+    # wires of the same boxes, so that the router holds them as they are
+    held = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None or net.getName() in members:
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for item in wire_items(wire):
+            if item[0] == "rect":
+                odb.dbSBox_create(swire, *item[1:], "NONE")
+            else:
+                odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+
+    # The chosen nets lose their wires and get back their global routing guides, with those
+    # on M7 across a window also on the layers below
+    copied = 0
+    for name in sorted(members):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        for guide in list(net.getGuides()):
+            odb.dbGuide_destroy(guide)
+        guides = list(plan_data["targets"][name]["guides"])
+        for layer, via_layer, box, congested, to_term, jumper in plan_data["targets"][name]["guides"]:
+            if layer == reserved["layer"] and via_layer == layer and any(overlaps(box, window) for window in windows):
+                # Each copy is a wire guide and a via guide to the layer above
+                for lower in DETOUR_LAYERS:
+                    upper = tech.findRoutingLayer(tech.findLayer(lower).getRoutingLevel() + 1).getName()
+                    guides += [(lower, lower, box, congested, False, False), (lower, upper, box, congested, False, False)]
+                    copied += 2
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            # A guide without a via layer would crash dbGuide_create, so it gets its own layer
+            guide = odb.dbGuide_create(net, tech.findLayer(layer), tech.findLayer(via_layer or layer),
+                                       odb.Rect(*box), congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+
+    # M7 barred around each slot
+    for window in windows:
+        odb.dbObstruction_create(block, tech.findLayer(reserved["layer"]), *window)
+    print(f"slot_repair: {len(members)} nets to route, {held} nets held as special wires, {copied} guides "
+          f"added below M7, {len(windows)} {reserved['layer']} obstructions")
+
+    tcl("set_routing_layers -signal $signal_layers")
+    tcl(f"detailed_route -droute_end_iter {route_settings['detail_route_iterations']} "
+        f"-output_drc {WORK / 'route_drc.rpt'} -verbose 1")
+    tcl(f"write_db {WORK / 'routed.odb'}")
+
+
+def splice():
+    plan_data = json.loads((WORK / "plan.json").read_text())
+    members = set(plan_data["targets"])
+    db = read_db(os.environ["IN_DB"])
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    if not members:
+        print("slot_repair: no net to route, the database is written unchanged")
+        odb.write_db(db, os.environ["OUT_DB"])
+        return
+
+    # A marker on a rerouted net stops the stage, since its new wire would leave a violation
+    markers = router_markers(WORK / "route_drc.rpt", dbu)
+    named = [(kind, names, box) for kind, names, box in markers if members & set(names)]
+    print(f"slot_repair: {len(markers)} router markers, {len(named)} on the rerouted nets")
+    if named:
+        kind, names, box = named[0]
+        sys.exit(f"slot_repair: {kind} on {' '.join(names)} at {[value / dbu for value in box]}")
+
+    before = {net.getName(): raw_wire(net.getWire()) for net in block.getNets()
+              if net.getWire() is not None and net.getName() not in members}
+    windows = [track["window"] for track in plan_data["tracks"] if track["window"]]
+    routed = read_db(WORK / "routed.odb")
+    routed_block = routed.getChip().getBlock()
+    figures = {}
+    for name in sorted(members):
+        source = routed_block.findNet(name)
+        if source.getWire() is None:
+            sys.exit(f"slot_repair: {name} was not routed")
+        net = block.findNet(name)
+        odb.dbWire_destroy(net.getWire())
+        replay(source.getWire(), net)
+        # Rule ids differ between the databases, so the copy is compared by its shapes
+        if named_shapes(net.getWire()) != named_shapes(source.getWire()):
+            sys.exit(f"slot_repair: {name}'s wire changed in the copy")
+        inside = [shape for shape in wire_shapes(net.getWire()) if shape[0].getName() == reserved["layer"]
+                  and any(overlaps(shape[1:], window) for window in windows)]
+        if inside:
+            sys.exit(f"slot_repair: {name} keeps {len(inside)} {reserved['layer']} shapes in a barred window")
+        old, new = plan_data["targets"][name]["before"], wire_figures(net.getWire(), dbu)
+        figures[name] = {"before": old, "after": new}
+        print(f"slot_repair: {name}: {old['length_um']:.2f} -> {new['length_um']:.2f} um of wire, "
+              f"{old['m7_um']:.2f} -> {new['m7_um']:.2f} um on {reserved['layer']}, layers "
+              f"{' '.join(old['layers'])} -> {' '.join(new['layers'])}")
+    routed.destroy(routed)
+
+    # Every other net's wire stays as it was, opcode for opcode
+    changed = [net.getName() for net in block.getNets() if net.getName() in before
+               and (net.getWire() is None or raw_wire(net.getWire()) != before[net.getName()])]
+    if changed:
+        sys.exit(f"slot_repair: {len(changed)} other nets changed, {changed[0]} first")
+    print(f"slot_repair: {len(members)} nets routed again, {len(before)} other wires unchanged")
+    (WORK / "figures.json").write_text(json.dumps(figures, indent=1))
+    odb.write_db(db, os.environ["OUT_DB"])
+
+
+if STEP == "plan":
+    plan()
+elif STEP == "route":
+    route()
+elif STEP == "splice":
+    splice()
+else:
+    sys.exit(f"slot_repair: unknown step {STEP}")
