@@ -76,8 +76,11 @@ same lines on both databases: no shape too close to a reserved track, the paddin
 and utilization met, and the 70 trunks with 1,036 lower-metal shapes that keep the check
 failing since run 09.
 
-A second run of the three sessions, with the script as committed, gave the same wire for
-``net12018`` and left every other net as it was.
+A second run of the three sessions, with the script as committed, wrote the same database byte
+for byte. So did a third, through the commands of a proposed ``make`` stage (abstract of
+``route.odb``, the test, then the three sessions), which took 15 minutes at 2 threads. With the repaired database's own test output, in which no
+track moves, the plan found nothing to route and the splice wrote the database through
+unchanged, byte for byte.
 
 Results
 =======
@@ -170,6 +173,6 @@ Not run
   75 um of M7 beside reserved tracks, so its coupling to the top's wires falls, but this was
   not measured.
 - ``make check-clock``, ``make check-views`` and sign-off on the repaired database.
-- The stage in ``make``. A proposed recipe, between the route and the ECO stage, is kept outside
-  the repository.
+- The stage from ``make`` itself. The proposed recipe, between the route and the ECO stage, is
+  kept outside the repository, and only its commands were run.
 - Any database other than run 11's.
