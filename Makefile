@@ -28,7 +28,7 @@ MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x25
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 COMMON := flow/common.tcl flow/settings/kit.tcl $(RULES_DIR)/rules.tcl
 
-.PHONY: ci rules synth floorplan global_place legal place cts global_route route route_trunks eco final ci-flow check-floorplan early signoff \
+.PHONY: ci rules synth floorplan global_place legal place cts global_route route route_trunks slot_repair eco final ci-flow check-floorplan early signoff \
   clean-flow FORCE
 FORCE:
 
@@ -116,9 +116,40 @@ $(BUILD)/stamps/route_trunks: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/trunk_repair.sh flow/trunk_repair.py flow/routed_wires.py \
 	  flow/settings/trunks.tcl
 
+# Signal wires that close a slot around a reserved M7 track, routed again off M7 there
+# (flow/slot_repair.py). The top-level route test on an abstract of the database names the
+# tracks whose wire left its track; with none, the database passes through unchanged. The test's
+# failure is expected input, so its status is ignored, but the recipe stops unless the test
+# printed its summary line.
+SLOT_REPAIR := $(BUILD)/slot_repair
+slot_repair: $(BUILD)/slot_repair.odb
+$(BUILD)/slot_repair.odb: $(BUILD)/stamps/slot_repair
+	rm -rf $(SLOT_REPAIR)
+	mkdir -p $(SLOT_REPAIR)/views
+	IN_DB=$(BUILD)/route_trunks.odb OUT_DIR=$(SLOT_REPAIR)/views \
+	  $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/slot_repair_abstract.log
+	python3 scripts/check_top_route.py --lef $(SLOT_REPAIR)/views/minv.lef --rules $(RULES_DIR)/rules.json \
+	  --out $(SLOT_REPAIR)/top_route --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/slot_repair_top_route.log || true
+	grep -q '^check_top_route: .* nets on reserved tracks' $(BUILD)/logs/slot_repair_top_route.log
+	SLOT_STEP=plan IN_DB=$(BUILD)/route_trunks.odb TOP_ROUTE_DIR=$(SLOT_REPAIR)/top_route WORK_DIR=$(SLOT_REPAIR) \
+	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
+	  | tee $(BUILD)/logs/slot_repair_plan.log
+	if [ -f $(SLOT_REPAIR)/route.def ]; then \
+	  SLOT_STEP=route WORK_DIR=$(SLOT_REPAIR) \
+	    openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
+	    | tee $(BUILD)/logs/slot_repair_route.log; \
+	fi
+	SLOT_STEP=splice IN_DB=$(BUILD)/route_trunks.odb WORK_DIR=$(SLOT_REPAIR) OUT_DB=$@ \
+	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
+	  | tee $(BUILD)/logs/slot_repair_splice.log
+	rm -f $(SLOT_REPAIR)/route.def $(SLOT_REPAIR)/routed.odb
+$(BUILD)/stamps/slot_repair: $(BUILD)/route_trunks.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) flow/abstract.tcl flow/top_route.tcl scripts/check_top_route.py \
+	  flow/slot_repair.py flow/routed_wires.py flow/settings/place.tcl flow/settings/route.tcl
+
 # Repair of the routed database on its own extraction, and the result's timing on a fresh one
 eco: $(BUILD)/eco.odb $(BUILD)/eco_timing.json
-$(BUILD)/route.spef: $(BUILD)/route_trunks.odb flow/parasitics.tcl
+$(BUILD)/route.spef: $(BUILD)/slot_repair.odb flow/parasitics.tcl
 	IN_DB=$< OUT_SPEF=$@ \
 	  $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(BUILD)/logs/route_parasitics.log
 # ECO_HOLD_MARGIN_PS raises the hold trigger and margin, which forces a repair
@@ -128,18 +159,18 @@ ECO_HOLD_MARGIN_PS ?=
 ROUTE_COUPLING := $(BUILD)/route_coupling
 $(ROUTE_COUPLING)/quiet.spef: $(BUILD)/stamps/route_coupling
 	mkdir -p $(ROUTE_COUPLING)
-	IN_DB=$(BUILD)/route_trunks.odb OUT_DIR=$(ROUTE_COUPLING) \
+	IN_DB=$(BUILD)/slot_repair.odb OUT_DIR=$(ROUTE_COUPLING) \
 	  $(OPENROAD) flow/coupling.tcl 2>&1 | tee $(BUILD)/logs/route_coupling.log
-$(BUILD)/stamps/route_coupling: $(BUILD)/route_trunks.odb $(RULES_DIR)/rules.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) flow/coupling.tcl
+$(BUILD)/stamps/route_coupling: $(BUILD)/slot_repair.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/slot_repair.odb $(COMMON) flow/coupling.tcl
 # First step: threshold-voltage swaps only, timed on the routed extraction, which they leave
 # valid, and on the one with the top's wires
 $(BUILD)/eco_vt.odb: $(BUILD)/stamps/eco_vt $(BUILD)/route.spef $(ROUTE_COUPLING)/quiet.spef
-	IN_DB=$(BUILD)/route_trunks.odb SPEF=$(BUILD)/route.spef QUIET_SPEF=$(ROUTE_COUPLING)/quiet.spef \
+	IN_DB=$(BUILD)/slot_repair.odb SPEF=$(BUILD)/route.spef QUIET_SPEF=$(ROUTE_COUPLING)/quiet.spef \
 	  OUT_DB=$@ SDC=$(FUNC_SDC) ECO_STEP=vt \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_vt.log
-$(BUILD)/stamps/eco_vt: $(BUILD)/route_trunks.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
+$(BUILD)/stamps/eco_vt: $(BUILD)/slot_repair.odb FORCE
+	@$(STAMP) $@ $(BUILD)/slot_repair.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
 	  flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/eco.tcl
 # Second step: new cells and wires for what is left
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco $(BUILD)/route.spef

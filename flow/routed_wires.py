@@ -1,5 +1,6 @@
 """Routed wires of an OpenDB database, read and copied shape for shape, for the stages that
-route a few nets again after the route with every other wire held (flow/trunk_repair.py)."""
+route a few nets again after the route with every other wire held (flow/trunk_repair.py,
+flow/slot_repair.py)."""
 
 import re
 import sys
@@ -102,7 +103,7 @@ def layer_rule(rule, block, tech):
     name = rule.getNonDefaultRule().getName()
     target = block.findNonDefaultRule(name) or tech.findNonDefaultRule(name)
     if target is None:
-        sys.exit(f"trunk_repair: no non-default rule {name} in the routed database")
+        sys.exit(f"routed_wires: no non-default rule {name} in the routed database")
     return target.getLayerRule(tech.findLayer(rule.getLayer().getName()))
 
 
@@ -115,7 +116,7 @@ def copy_via(via, block, tech):
     for box in via.getBoxes():
         odb.dbBox_create(made, tech.findLayer(box.getTechLayer().getName()),
                          box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    print(f"trunk_repair: via {via.getName()} made in the routed database")
+    print(f"routed_wires: via {via.getName()} made in the routed database")
     return made
 
 
@@ -166,7 +167,7 @@ def replay(source, net):
         elif opcode == odb.dbWireDecoder.BTERM:
             encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
         else:
-            sys.exit(f"trunk_repair: wire opcode {opcode} of {net.getName()} not handled")
+            sys.exit(f"routed_wires: wire opcode {opcode} of {net.getName()} not handled")
         opcode = decoder.next()
     encoder.end()
 
