@@ -107,7 +107,9 @@ $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
 	  flow/settings/route.tcl
 
 # Clock trunks that the detailed router took below M6 away from their pins, routed again on
-# M6/M7 with every other wire held, one group after another (flow/trunk_repair.sh)
+# M6/M7 with every other wire held, one group after another (flow/trunk_repair.sh). Not in the
+# chain to sign-off: the router does not hold the new wires to corner-to-corner spacing against
+# the held wires: run 17 left seven corner-to-corner breaks on M2 and M3 (run record 17).
 route_trunks: $(BUILD)/route_trunks.odb
 $(BUILD)/route_trunks.odb: $(BUILD)/stamps/route_trunks
 	BUILD=$(BUILD) THREADS=$(THREADS) flow/trunk_repair.sh $(BUILD)/route.odb $@ $(BUILD)/trunks \
@@ -126,12 +128,12 @@ slot_repair: $(BUILD)/slot_repair.odb
 $(BUILD)/slot_repair.odb: $(BUILD)/stamps/slot_repair
 	rm -rf $(SLOT_REPAIR)
 	mkdir -p $(SLOT_REPAIR)/views
-	IN_DB=$(BUILD)/route_trunks.odb OUT_DIR=$(SLOT_REPAIR)/views \
+	IN_DB=$(BUILD)/route.odb OUT_DIR=$(SLOT_REPAIR)/views \
 	  $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/slot_repair_abstract.log
 	python3 scripts/check_top_route.py --lef $(SLOT_REPAIR)/views/minv.lef --rules $(RULES_DIR)/rules.json \
 	  --out $(SLOT_REPAIR)/top_route --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/slot_repair_top_route.log || true
 	grep -q '^check_top_route: .* nets on reserved tracks' $(BUILD)/logs/slot_repair_top_route.log
-	SLOT_STEP=plan IN_DB=$(BUILD)/route_trunks.odb TOP_ROUTE_DIR=$(SLOT_REPAIR)/top_route WORK_DIR=$(SLOT_REPAIR) \
+	SLOT_STEP=plan IN_DB=$(BUILD)/route.odb TOP_ROUTE_DIR=$(SLOT_REPAIR)/top_route WORK_DIR=$(SLOT_REPAIR) \
 	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
 	  | tee $(BUILD)/logs/slot_repair_plan.log
 	if [ -f $(SLOT_REPAIR)/route.def ]; then \
@@ -139,12 +141,12 @@ $(BUILD)/slot_repair.odb: $(BUILD)/stamps/slot_repair
 	    openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
 	    | tee $(BUILD)/logs/slot_repair_route.log; \
 	fi
-	SLOT_STEP=splice IN_DB=$(BUILD)/route_trunks.odb WORK_DIR=$(SLOT_REPAIR) OUT_DB=$@ \
+	SLOT_STEP=splice IN_DB=$(BUILD)/route.odb WORK_DIR=$(SLOT_REPAIR) OUT_DB=$@ \
 	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
 	  | tee $(BUILD)/logs/slot_repair_splice.log
 	rm -f $(SLOT_REPAIR)/route.def $(SLOT_REPAIR)/routed.odb
-$(BUILD)/stamps/slot_repair: $(BUILD)/route_trunks.odb $(RULES_DIR)/rules.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/route_trunks.odb $(COMMON) flow/abstract.tcl flow/top_route.tcl scripts/check_top_route.py \
+$(BUILD)/stamps/slot_repair: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/abstract.tcl flow/top_route.tcl scripts/check_top_route.py \
 	  flow/slot_repair.py flow/routed_wires.py flow/settings/place.tcl flow/settings/route.tcl
 
 # Repair of the routed database on its own extraction, and the result's timing on a fresh one
