@@ -111,7 +111,11 @@ column also names that run and whether its check passed.
        clock trunks only.
        ``make check-top-route`` (the top's routers on every reserved track across the abstract)
        routes 1,369 of them straight in runs 09 and 11 and moves two off their tracks for about
-       3 um.
+       3 um. The slot repair after the route (run record 17a) routes the signal that closes that
+       slot off M7 there, and the check passes in run 18 with all 1,371 straight. The trunk
+       stage of run record 17 cut the trunks' lower metal to 54 shapes on 15 nets but left
+       corner-to-corner breaks, so ``make check-layout`` still fails on the trunks in run 18
+       (1,036 shapes on 70 nets).
    * - R14
      - The whole 3% IR limit given to the block leaves nothing for the chip grid above it.
      - serious if read at the cells

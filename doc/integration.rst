@@ -472,8 +472,13 @@ router chose.
 On run 09's abstract 1,369 of the 1,371 nets were straight and the router reported no violation,
 nor did its checker on the straight wires (5.9 minutes for both sessions on four threads). The
 router moved tracks 1058 and 1059 onto their neighbours for 3.2 and 3.5 um beside line ends of
-block M7 wires on the free tracks on both sides (block y 70.7 to 73.6 um), so the check fails,
-and the miss stands in ``signoff/pending``. ``make check-top-route-fault`` adds the shapes of
+block M7 wires on the free tracks on both sides (block y 70.7 to 73.6 um), and run 11's abstract
+gave the same. Since run 18 the flow's slot repair (``make slot_repair``, after the route) runs
+the same test on an abstract of the routed database and routes the block signal beside a moved
+track off M7 around the detour; in run 18 that was ``net12018`` beside track 1058, and the
+check on the final abstract passed with all 1,371 nets straight (2.6 minutes on 10 threads).
+A slot between two clock trunks would not be repaired, since trunks keep to M6 and M7: the
+check on the final abstract still judges every hand-off. ``make check-top-route-fault`` adds the shapes of
 ``tests/cases/top_route_blocked.txt`` to the abstract: an M7 wire on a track over part of the
 height and one over all of it, a wire 0.024 um beside a track, and a via on one. On run 09's
 abstract the checker found one violation on each of these four tracks (three shorts and one

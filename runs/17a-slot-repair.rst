@@ -155,6 +155,19 @@ grown north over the new M7 jog at y 101.5 um::
 
    slot_repair: net12018 keeps 3 M7 shapes in a barred window
 
+As a make stage
+===============
+
+The recipe became ``make slot_repair`` (commit ``1ca2dee``), with the abstract and the
+top-level route test on the database before it. In run 17 it followed the trunk stage of run
+record 17, whose new trunk wires had already cleared the slot: the test on that abstract moved
+no track, and the stage wrote its database through unchanged. From ``6e80301`` it reads the
+routed database itself. Run 18 (run record 17, the same build folder from the slot repair
+onward) repeated this run's figures inside ``make``: tracks 1058 and 1059 moved on the abstract
+of ``route.odb``, ``net12018`` alone was routed again (149.01 to 149.59 um, 75.65 to 0.77 um
+on M7, 0 router markers, 111,329 other wires unchanged), and the top-level route test ran at
+10 threads in about 3 minutes.
+
 Open points
 ===========
 
@@ -173,6 +186,4 @@ Not run
   75 um of M7 beside reserved tracks, so its coupling to the top's wires falls, but this was
   not measured.
 - ``make check-clock``, ``make check-views`` and sign-off on the repaired database.
-- The stage from ``make`` itself. The proposed recipe, between the route and the ECO stage, is
-  kept outside the repository, and only its commands were run.
 - Any database other than run 11's.

@@ -184,6 +184,35 @@ detailed router's own markers.
      - 0 (global routing)
      - 0 (router)
      - 15,567
+   * - 17 trunk stage
+     - ba4747b to the ECO stage, 1ca2dee from the trunk stage
+     - fresh clone through the route (routed database byte for byte run 11's), then trunk stage,
+       slot repair, ECO, GDS, views, own checks, whole sign-off run: SIGNOFF FAIL (drc and
+       routing, seven corner-to-corner breaks)
+     - +18.4 (ECO input)
+     - not read
+     - +0.6 (ECO input, FF, after swaps)
+     - 0 (global routing)
+     - 0 (router); 7 new markers of the router's checker after the trunk stage
+     - 15,579
+   * - 17a slot repair
+     - d56077b (by hand, on run 11's routed database)
+     - slot repair, abstract, top-level route test, router checker, timing session
+     - +17.0 (routed database)
+     - not read
+     - -6.2 (routed database, FF)
+     - not read
+     - 403 markers of the router's checker, the same set before and after
+     - 15,579 (run 11)
+   * - 18 slot repair in the chain
+     - 6e80301 from the slot repair, in run 17's folder
+     - slot repair, ECO, GDS, views, own checks, whole sign-off run: SIGNOFF PASS (28 passed)
+     - +16.9 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0 (global routing, run 17)
+     - 0 (router)
+     - 15,579
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -213,3 +242,9 @@ with the top's wires quiet, and two nets reached sign-off open after the ECO sta
 trials, so it was not adopted; the ECO stage's two faults are fixed (run record 16). Run 15
 carried the centre root and the M7 bar together and was routed and checked in its own folder
 (run record 16).
+
+Run 17 tried run record 11b's remedy, the trunks' groups routed one after another, as a make
+stage. It cut the trunks' lower metal to 54 shapes on 15 nets and cleared the top-level route
+test, but left seven corner-to-corner breaks that sign-off found, so the stage stays out of the
+chain (run record 17). Run record 17a routes the signal that closes the slot at track 1058 off
+M7 there; run 18 carries that stage in the chain from run 17's routed database.

@@ -10,7 +10,7 @@ buffer).
 
 ![Routed layout of MINV](runs/minv_route.png)
 
-The picture is the GDS of run 11, release 1.1, after routing, upper metals only: M4 blue, M5 green, M6
+The picture is the GDS of run 18 (commit `6e80301`) after routing, upper metals only: M4 blue, M5 green, M6
 orange, M7 red, the M8 and M9 power straps grey and purple. The base store sits against the
 south edge and the reorder pairs in the east corners, where M7 clock trunks and the macros' M5
 straps are densest.
@@ -34,10 +34,23 @@ moves two of the 1,371 reserved-track wires), and the block misses timing when t
 the reserved tracks switch (below). Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
 3.6 ps.
 
-The flow at the head of this repository is release 1.1's except for two fixes to the ECO stage
-(commits `63fb532` and `008630d`, run record 16). Run 11's ECO stage found nothing to repair and
-passed its database through unchanged, so the fixes do not touch release 1.1's figures; no whole
-run of the head has been made.
+## The head: run 18
+
+The flow at the head adds two stages after the route. The slot repair (`make slot_repair`, run
+record 17a) is in the chain: it runs the top-level route test on an abstract of the routed
+database and routes a block signal that closes a slot around a moved reserved track off M7
+there. The trunk stage (`make route_trunks`, run record 17) routes clock trunks again on M6/M7
+group after group; it is not in the chain, because sign-off found seven corner-to-corner
+breaks beside its new wires in run 17. The ECO stage carries the two fixes of run record 16.
+
+Run 18 built the head in one build folder of a fresh clone, in three parts, each
+`make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`: through the route at `ba4747b`
+(its `route.odb` byte for byte run 11's), the trunk stage onward at `1ca2dee` (run 17, SIGNOFF
+FAIL on drc and routing), and the slot repair onward at `6e80301` (run 18), which ended in
+SIGNOFF PASS (28 checks passed) in `func` and `shift` at SS, TT and FF, with every own check
+passing except the clock-trunk rule of `make check-layout`. No single clean run of `6e80301`
+and no `--release` run of it were made. The figures below are run 18's (commit `6e80301`)
+unless a row names another run.
 
 ## Targets and results
 
@@ -46,8 +59,8 @@ power.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed | `signoff run` |
-| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed (record check included) | `signoff run --release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 18) | `signoff run` |
+| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed (record check included), run 11; not run on run 18 | `signoff run --release` |
 | One channel from idle (`channel_cycles`) | at most 12,000 cycles | 11,103 | sign-off `bench`, `test=workload` |
 | Channels back to back (`channel_period_cycles`) | about 10,780 (plan) | 10,782 | sign-off `bench`, `test=workload` |
 | Bench on RTL | all pass | 16 of 16 | sign-off `bench` |
@@ -63,20 +76,20 @@ power.
 | Placed cells after routing (no fill, decap or taps) | about 50,000 (estimate) | 110,118 | sign-off `placement` |
 | Die outline | at most 49,440 um2 (fixed at RTL freeze) | 263.088 x 187.920 um, 49,439.5 um2 | sign-off `size` |
 | Utilization of the routed core (cells, taps, macros) | 50% to 70% (own band) | 55.1% | `make check-layout` |
-| Setup at SS, func and shift, extracted | no negative slack | +16.9 ps | sign-off `slack` |
+| Setup at SS, func and shift, extracted | no negative slack | +16.9 ps (run 18; run 11 +16.9) | sign-off `slack` |
 | Hold at SS / TT / FF, func and shift | no negative slack | +20.5 / +9.4 / +0.9 ps | sign-off `slack` |
 | Slew and capacitance | Liberty's and the SDC's limits | met | sign-off `electrical` |
 | Clock slew | 60 ps | 44.6 ps | sign-off `clocks` |
-| core_clk skew at SS / TT / FF | at most 80 ps | 55.6 / 49.4 / 47.0 ps | `make check-clock` |
+| core_clk skew at SS / TT / FF | at most 80 ps | 55.5 / 49.4 / 47.0 ps | `make check-clock` |
 | core_clk insertion delay at SS / TT / FF, SRAM clock pins included | at most 350 ps | 312.7 / 253.9 / 225.0 ps | `make check-clock` |
 | SLVT share | at most 35% of cells | 3.2% (3,539 cells) | `make check-layout` |
 | Reserved M7 tracks empty in the routed database | no shape on or too close to one | 0 of 1,371 tracks | `make check-layout` |
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
-| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | 1,369 of 1,371 straight, no violation | `make check-top-route` |
+| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | 1,371 of 1,371 straight, no violation (run 18; run 11: 1,369) | `make check-top-route` |
 | Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: hold +4.0 ps at FF, setup +5.6 ps at SS (func) | `make check-coupling` |
-| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps; best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (run 11; not run on run 18); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
-| Clock trunks on M6 and M7 only | no lower metal away from pins | 1,036 shapes on 70 of 113 trunk nets | `make check-layout` |
+| Clock trunks on M6 and M7 only | no lower metal away from pins | 1,036 shapes on 70 of 113 trunk nets (run 18); 54 on 15 with the trunk stage (run 17, not adopted) | `make check-layout` |
 | One free site beside every cell with five or more signal pins | all | all 25,244 | `make check-layout` |
 | Detailed routing, the router's own count | no violation | 0 | route stage |
 | Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.44% (17.1 mV) / 1.72% (12.0 mV), estimate | sign-off `ir` |
@@ -90,12 +103,14 @@ accuracy study, the whole RTL at full size (DEGREE 4, frozen), its self-checking
 the model on RTL and on both netlists, mutants, coverage (in CI), the four-state simulation, the
 constraints for both modes, and the whole flow from synthesis to a routed, filled database with
 no router violation, its ECO stage, GDS, LVS and the hand-off views (`make views`). A clean
-`make signoff` takes 2 hours 24 minutes on 10 threads (run 11) and ends in SIGNOFF PASS. Setup
+`make signoff` takes 2 hours 24 minutes on 10 threads (run 11) and ends in SIGNOFF PASS; the
+slot repair adds about 5.5 minutes (run 18). Setup
 and hold in both modes at every corner, slew, clock slew, clock insertion and skew at every
 corner, the register pairing with the RTL, equivalence, crossings, structure, DRC, the routing
 check, the power grid, IR drop, exceptions, timing with a grounded wire on every reserved M7
 track (`make check-coupling`), the timing models against the block's own port timing, the
-abstract's reserved tracks, the rule set against the kit (`make check-rules`, in CI) and the
+abstract's reserved tracks, the top-level route test on every reserved track (since run 18, with
+the slot repair), the rule set against the kit (`make check-rules`, in CI) and the
 padding, reserved-track and SLVT rules pass.
 
 Open, each own check listed in `signoff/pending` with its figure:
@@ -111,18 +126,14 @@ Open, each own check listed in `signoff/pending` with its figure:
   three times the minimum spacing for the trunk rule on M3 to M5 (run record 11a, 1,066 shapes
   on 73 nets on the whole block, not adopted). A third, routing the 70 trunks again in groups
   after the route with every other wire held (run record 11b), left 196 shapes on 16 trunks and
-  a short on M6 between trunks of two groups, and was not adopted. Routing the groups one after
-  another on each other's result is the untried remedy.
-- The top-level routing test (`make check-top-route`, run 11's abstract) routes 1,369 of the
-  1,371 reserved-track nets as straight M7 wires. The detailed router moves tracks 1058 and 1059
-  onto their neighbours for about 3 um beside line ends of block M7 wires, although straight
-  wires on every track give no violation in its checker. Run record 14 found that the test
-  passes when either of the two block wires that flank track 1058 is taken out of the abstract
-  (a signal and a clock trunk), while 37 other tracks with line ends on both sides pass. Keeping
-  signals off M7 in global routing (run 13) moved more signal wire onto M7 and was reverted; run
-  16's different routing moved track 249 instead, which has no such pair of line ends; and run
-  15, with M7 barred to signals, moved tracks 249, 1256 and 1257 (run record 16). Its fault test,
-  `make check-top-route-fault`, fails on each of its four blocked tracks as it should.
+  a short on M6 between trunks of two groups, and was not adopted. A fourth, that remedy as a
+  stage (`make route_trunks`: the groups routed one after another, each on the splice of the
+  ones before, in up to three rounds), left 54 shapes on 15 trunks, all within 1.8 um of a pin
+  (run 17, run record 17), and let the top-level route test pass; but the router did not hold
+  the new stubs to corner-to-corner spacing against the wires it held, and sign-off failed drc
+  and routing on seven such breaks on M2 and M3. The stage stays outside the chain. The untried
+  remedy: after each round, route each trunk named in a new marker of the router's checker
+  again together with the neighbour named there, both as regular nets.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
   bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
   -49.9 ps at FF (-136.0 and -115.2 ps in run 05). `make coupling-split` on the same database
@@ -148,8 +159,8 @@ Open, each own check listed in `signoff/pending` with its figure:
   faults that this case showed are fixed: the stage no longer calls the router with nothing to
   route, and a net whose wires the incremental global route dropped is routed again (run record
   16).
-- Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[237]` to the
-  reorder SRAM `u_reorder.u_ram0` (run 11). The ECO stage met it by threshold-voltage swaps of
+- Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[232]` to the
+  reorder SRAM `u_reorder.u_ram0` (run 18). The ECO stage met it by threshold-voltage swaps of
   61 cells (33 registers and 3 leaf clock buffers) with no new cell or wire. Its second step,
   hold buffers for what the swaps leave, was tried once on run 10's database: 2 buffers left
   11 router markers that the router did not clear (run record 11), so the stage cannot yet
@@ -162,14 +173,21 @@ Open, each own check listed in `signoff/pending` with its figure:
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
-- The own checks' fault tests ran on run 11's database (`make test-faults`, 4 threads):
+- The own checks' fault tests ran on run 18's database (`make test-faults`, 4 threads), as on
+  run 11's:
   `check-scan-fault`, `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
   `check-top-route-fault` pass, each seeing its bad input fail; `make test-checks` sees all 14
-  of its fault cases fail and itself fails on its clean case, which is run 11's database with
+  of its fault cases fail and itself fails on its clean case, which is run 18's database with
   the trunk shapes above.
+- The slot repair handles a slot with a block signal beside it. A slot between two clock trunks
+  would stay, since trunks keep to M6 and M7, and its held-wire routing has the same blind
+  spot for corner-to-corner spacing as the trunk stage. The router's checker found no new
+  marker after the same repair of run 11's database (run record 17a), and run 18's sign-off
+  drc and routing passed.
 
-The signoff command passes the block (SIGNOFF PASS, run 11), but the design is not signed off:
-the two own checks above stay open, and the switching bound is missed.
+The signoff command passes the block (SIGNOFF PASS, run 18 at `6e80301`, and run 11), but the
+design is not signed off: the clock-trunk rule of the own layout check stays open, and the
+switching bound is missed.
 
 ## Layout of the repository
 
@@ -214,7 +232,9 @@ The whole build and sign-off, which takes hours and runs outside CI:
     make signoff
 
 It builds synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO
-stage (threshold-voltage swaps on the hold paths, then hold buffers for what is left), the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
+slot repair (`make slot_repair`: a block signal that closes a slot around a reserved track that
+the top-level route test moves is routed again off M7 there), the ECO stage (threshold-voltage
+swaps on the hold paths, then hold buffers for what is left), the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
 netlists, SPEF, SDC), then runs the project's own checks and `signoff run signoff/minv.toml`
 through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-layout`,
 `check-clock`, `check-scan`, `check-abstract`, `check-top-route` (the top's routers on every
@@ -228,5 +248,5 @@ keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks o
 with block M7 line ends on both sides. Build output goes to `build/`.
 `THREADS` (8) pins the flow's threads, `SIGNOFF_JOBS` (8) the command's jobs, and
 `SIGNOFF_ARGS` passes options such as `--record` to it.
-`runs/signoff.csv` holds the main figures of release 1.1's run (run 11), written by
+`runs/signoff.csv` holds the main figures of run 18, written by
 `signoff run signoff/minv.toml --record`.
