@@ -87,7 +87,7 @@ power.
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
 | The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | 1,371 of 1,371 straight, no violation (run 18; run 11: 1,369) | `make check-top-route` |
 | Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: hold +4.0 ps at FF, setup +5.6 ps at SS (func) | `make check-coupling` |
-| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (run 11; not run on run 18); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (runs 11 and 18; coupling 3,269.0 fF in run 18 against 3,280.4, clock nets 423.9 in both); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
 | Clock trunks on M6 and M7 only | no lower metal away from pins | 1,036 shapes on 70 of 113 trunk nets (run 18); 54 on 15 with the trunk stage (run 17, not adopted) | `make check-layout` |
 | One free site beside every cell with five or more signal pins | all | all 25,244 | `make check-layout` |
