@@ -195,3 +195,23 @@ def router_markers(report, dbu):
             x0, y0, x1, y1 = (round(float(value) * dbu) for value in re.findall(r"-?\d+\.?\d*", line.split("on Layer")[0]))
             markers.append((kind, names, (x0, y0, x1, y1)))
     return markers
+
+
+def hold_as_special(block, members):
+    """Turn every routed net not named in members into special wires of the same boxes, its
+    segments, patches and vias, so that the detailed router holds it as it is. Returns the count."""
+    held = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None or net.getName() in members:
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for item in wire_items(wire):
+            if item[0] == "rect":
+                odb.dbSBox_create(swire, *item[1:], "NONE")
+            else:
+                odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    return held

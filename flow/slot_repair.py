@@ -22,7 +22,8 @@ import odb
 FLOW = Path(__file__).resolve().parent
 sys.path[:0] = [str(FLOW), str(FLOW.parent / "scripts")]
 from check_top_route import def_statements, segments  # noqa: E402
-from routed_wires import named_shapes, raw_wire, read_db, replay, router_markers, wire_items, wire_shapes  # noqa: E402
+from routed_wires import (hold_as_special, named_shapes, raw_wire, read_db, replay, router_markers,  # noqa: E402
+                          wire_items, wire_shapes)
 
 STEP = os.environ["SLOT_STEP"]
 WORK = Path(os.environ["WORK_DIR"])
@@ -171,22 +172,8 @@ def route():
     block = design.getBlock()
     tech = block.getTech()
 
-    # Every other routed net becomes special, with its segments, patches and vias as special
-    # wires of the same boxes, so that the router holds them as they are
-    held = 0
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None or net.getName() in members:
-            continue
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for item in wire_items(wire):
-            if item[0] == "rect":
-                odb.dbSBox_create(swire, *item[1:], "NONE")
-            else:
-                odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
-        odb.dbWire_destroy(wire)
-        net.setSpecial()
-        held += 1
+    # Every other routed net becomes special wires of the same boxes, so that the router holds it
+    held = hold_as_special(block, members)
 
     # The chosen nets lose their wires and get back their global routing guides, with those
     # on M7 across a window also on the layers below

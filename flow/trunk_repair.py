@@ -17,8 +17,8 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from routed_wires import (box_gap, named_shapes, raw_wire, read_db, replay, router_markers,  # noqa: E402
-                          routing_level, wire_items, wire_shapes)
+from routed_wires import (box_gap, hold_as_special, named_shapes, raw_wire, read_db, replay,  # noqa: E402
+                          router_markers, routing_level, wire_shapes)
 
 FLOW = Path(__file__).resolve().parent
 STEP = os.environ["TRUNK_STEP"]
@@ -184,22 +184,8 @@ def group():
     block = design.getBlock()
     tech = block.getTech()
 
-    # Every other routed net becomes special, with its segments, patches and vias as special
-    # wires of the same boxes, so that the router holds them as they are
-    held = 0
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None or net.getName() in members:
-            continue
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for item in wire_items(wire):
-            if item[0] == "rect":
-                odb.dbSBox_create(swire, *item[1:], "NONE")
-            else:
-                odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
-        odb.dbWire_destroy(wire)
-        net.setSpecial()
-        held += 1
+    # Every other routed net becomes special wires of the same boxes, so that the router holds it
+    held = hold_as_special(block, members)
 
     # The group's trunks lose their wires and get back their global routing guides
     rule_name = rules["clock_trunk"]["ndr_name"]
