@@ -167,6 +167,8 @@ onward) repeated this run's figures inside ``make``: tracks 1058 and 1059 moved 
 of ``route.odb``, ``net12018`` alone was routed again (149.01 to 149.59 um, 75.65 to 0.77 um
 on M7, 0 router markers, 111,329 other wires unchanged), and the top-level route test ran at
 10 threads in about 3 minutes.
+After the held-wire step moved into ``flow/routed_wires.py`` (``905487b``), ``make
+slot_repair`` in the same folder wrote the same ``slot_repair.odb`` byte for byte.
 
 Open points
 ===========

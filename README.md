@@ -51,6 +51,9 @@ SIGNOFF PASS (28 checks passed) in `func` and `shift` at SS, TT and FF, with eve
 passing except the clock-trunk rule of `make check-layout`. No single clean run of `6e80301`
 and no `--release` run of it were made. The figures below are run 18's (commit `6e80301`)
 unless a row names another run.
+Commit `905487b` moved the held-wire step of the two stages into one shared function;
+`make slot_repair` at that commit in run 18's folder wrote its database byte for byte again, so
+the chain's figures stand for it. The trunk stage was not run again at that commit.
 
 ## Targets and results
 
