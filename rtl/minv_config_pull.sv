@@ -2,10 +2,8 @@
 //
 // On request we raise a level to the register file, wait for its acknowledge through a
 // synchronizer, and capture the snapshot, which the register file holds stable until we drop the
-// request. A new pull starts only once the acknowledge is low again. After our own reset an
-// acknowledge to a request from before it may still be on its way and answer the next pull. That
-// snapshot is at most three core_clk cycles older than the new request, less than a reg_clk cycle,
-// so it still holds every write acknowledged before the request.
+// request. A new pull starts only once the acknowledge is low again and, after our own reset,
+// once the hold-off below has run out.
 
 module minv_config_pull
   import minv_pkg::*;
@@ -24,9 +22,15 @@ module minv_config_pull
   output logic [TONE_COUNT_WIDTH-1:0] tone_count
 );
 
+  // A reset that cuts a pull leaves the register side free to answer it, up to two reg_clk
+  // periods and three core_clk cycles after our request falls. We start no pull until that
+  // answer must have arrived, so that it can never be taken for the next pull's.
+  localparam int unsigned HOLD_OFF_CYCLES = 32;
+
   logic                    config_acknowledge_sync;
   logic                    start;
   logic                    capture;
+  logic [5:0]              hold_off;
 
   minv_sync #(.WIDTH(1)) u_config_acknowledge_sync (
     .clk (clk),
@@ -35,7 +39,7 @@ module minv_config_pull
   );
 
   always_comb begin
-    start = pull & ~config_request & ~config_acknowledge_sync;
+    start = pull & ~config_request & ~config_acknowledge_sync & (hold_off == '0);
     capture = config_request & config_acknowledge_sync;
   end
 
@@ -50,6 +54,15 @@ module minv_config_pull
         config_request <= 1'b0;
       end
       pull_done <= capture;
+    end
+  end
+
+  // hold-off after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_off <= 6'(HOLD_OFF_CYCLES);
+    end else if (hold_off != '0) begin
+      hold_off <= hold_off - 6'd1;
     end
   end
 

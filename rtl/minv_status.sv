@@ -38,15 +38,20 @@ module minv_status
     if (!rst_n) begin
       status_sticky <= '0;
       status_busy <= 1'b0;
-      clear_acknowledge <= 1'b0;
     end else begin
       status_sticky <= (status_sticky & ~clear_bits) | events;
       status_busy <= busy;
-      if (clear_apply) begin
-        clear_acknowledge <= 1'b1;
-      end else if (!clear_request_sync) begin
-        clear_acknowledge <= 1'b0;
-      end
+    end
+  end
+
+  // The acknowledge runs on through a core reset. Dropped by the reset, it would be raised again
+  // afterwards for a request already answered, and the register side could take that for the
+  // answer to its next clear.
+  always_ff @(posedge clk) begin
+    if (clear_apply) begin
+      clear_acknowledge <= 1'b1;
+    end else if (!clear_request_sync) begin
+      clear_acknowledge <= 1'b0;
     end
   end
 
