@@ -177,6 +177,8 @@ Clocks
 
 The two clocks are asynchronous to each other, and the block makes no assumption about their
 phase or ratio beyond these periods. Every register samples on the rising edge of its clock.
+The function holds at ``core_clk`` periods from 1 to 10 ns. Cycle figures are for the rated
+periods.
 
 
 Timing at the ports
@@ -332,7 +334,7 @@ beat (row 0) of the first tone and ``inv_eop`` on the last beat (row 3) of the l
 leave in the order in which they arrived.
 
 The tones of base interval k (tones 8k to 8k + 7) can leave only once the last base tone of their
-window has arrived. That base tone is w0 + ``DEGREE``, with
+window has arrived, and they leave without waiting for further input. That base tone is w0 + ``DEGREE``, with
 w0 = clamp(k - floor(``DEGREE`` / 2), 0, B - ``DEGREE`` - 1), which is k + 2 for an inner interval
 at degree 4. The output of a packet whose beats stop therefore waits for its remaining beats or
 for the next ``gram_sop``.
@@ -356,8 +358,11 @@ Flow and throughput
 -------------------
 
 When a beat with ``gram_sop`` is taken, ``gram_ready`` goes to 0 in the next cycle while the
-block pulls its configuration from the register side (below). The pull takes 25 to 35
-``core_clk`` cycles. ``gram_ready`` also goes to 0 while a packet that ended early is completed
+block pulls its configuration from the register side (below). The pull takes 26 to 36
+``core_clk`` cycles at the rated periods (two to three ``reg_clk`` periods plus five to six
+``core_clk`` cycles). After a core reset no pull starts until 32 cycles after the reset, so a
+first beat taken k cycles after the reset adds 32 - k cycles to the pull (56 to 66 cycles for a
+beat offered from the first cycle after the reset). ``gram_ready`` also goes to 0 while a packet that ended early is completed
 and while the input buffer is full. Otherwise the block takes one beat per cycle.
 
 The block issues one base interval (eight tones) every 44 cycles, 5.5 cycles per tone, and sends
@@ -481,7 +486,9 @@ TONE_COUNT unchanged and sets STATUS.CFG_ERR.
 
 Bits 0 to 3 are sticky and are cleared by writing 1 to them. Writing 0 leaves a bit as it is.
 CLAMP, SHORT and LONG are held in the core domain and read through a synchronizer, so an event
-shows in a read whose request is taken three ``reg_clk`` cycles or more after it. CFG_ERR is held
+shows in a read whose request is taken three ``reg_clk`` cycles or more after it. SHORT and LONG
+happen at the transfer of the beat that sets them, and CLAMP before the clamped tone's first
+output beat. CFG_ERR is held
 on the register side and shows in the next read. BUSY is read through a synchronizer as well.
 
 Configuration timing
@@ -540,10 +547,11 @@ Core reset
 
 Register reset
    A request in progress loses its acknowledge. A request that is still held when the register
-   side leaves reset is taken at the first edge after it and acknowledged two edges later. A
-   write that was not acknowledged before the reset therefore takes effect after it, on top of
-   the reset values, while a write acknowledged before the reset is undone by it. The core is not
-   affected. Its sticky bits and BUSY show again once the register side is out of reset.
+   side leaves reset is taken at the first edge after it and acknowledged at the next edge, as in
+   the protocol table. A write that was not acknowledged before the reset therefore takes effect
+   after it, on top of the reset values, while a write acknowledged before the reset is undone by
+   it. The core is not affected. Its sticky bits and BUSY show again once the register side is out
+   of reset.
 
 
 Requests that meet
@@ -567,21 +575,24 @@ Requests that meet
        three ``reg_clk`` cycles after its acknowledge (later if an earlier clear is still in
        flight). An event before that cycle is cleared. An
        event in that cycle or later leaves the bit set. For an event close to the clear the
-       order is free. From the acknowledge until the clear's handshake closes (about six
-       ``reg_clk`` cycles), reads show the bit as 0. After that they show 1 if an event came in
-       or after the clearing cycle.
+       order is free. From the acknowledge until the clear's handshake closes, reads show the
+       bit as 0: a read that takes its value at the first to sixth ``reg_clk`` edge after the
+       acknowledge shows the bit as 0 (later for a merged clear). After that they show 1 if an
+       event came in or after the clearing cycle.
    * - Two W1C clears in quick succession
      - Each clears the bits it writes with 1. A clear that meets another one in flight is merged
        into the next handshake.
    * - Core reset during a configuration pull
      - The packet whose first beat was taken is lost. The register side closes its half of the
-       handshake, and the next packet pulls afresh.
+       handshake, and the next packet pulls afresh, after the wait given under Flow and
+       throughput. It uses every write acknowledged before its first beat is taken.
    * - Register reset during a configuration pull
      - The pull waits until the register side is out of reset. The packet gets either the
-       snapshot taken before the reset or the reset values.
+       snapshot taken before the reset or the reset values, never with a write taken after the
+       reset.
    * - Core reset during a status clear
-     - The core's sticky bits are cleared by the reset. The handshake closes after the core
-       leaves reset.
+     - The core's sticky bits are cleared by the reset. The handshake runs on through the reset
+       and closes as usual.
    * - Register reset during a status clear
      - A clear that has reached the core is kept, and one that has not is lost. The handshake
        closes, and the bits that were not cleared show again.

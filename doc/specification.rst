@@ -441,11 +441,13 @@ Exact-unit arithmetic
    S' = sat24(rnd(S, 12)) and C' = sat24(rnd(C, 12)) for both parts.
 3. Form the 3x3 minors M_ij (row i and column j removed) as exact sums of three products with the
    signs +, -, + in column order, M_0j and M_1j from C' and M_22, M_23, M_33 from S'. The
-   adjugate is adj_ij = (-1)^(i+j) M_ji. Diagonal entries keep their real part.
+   adjugate is adj_ij = (-1)^(i+j) M_ji. Diagonal entries keep their real part. For i < j the
+   stored entry is (-1)^(i+j) conj(M_ij), conjugated before the rounding of step 4.
 4. With L the bit length of the largest of the 16 adjugate magnitudes, sa = max(0, L - 19) and
    each field is sat20(rnd(value, sa)).
 5. The determinant is the real part of the sum over j of a_0j times adj_j0, taken from the stored
-   fields, exact. With sd = max(0, bit length - 19), its field is sat20(rnd(det, sd)).
+   fields, exact. With sd = max(0, bit length of its magnitude - 19), its field is
+   sat20(rnd(det, sd)).
 6. Ea = sa + 12 - 3n and Ed = sd + sa + 12 - 4n.
 
 Newton table
@@ -655,9 +657,9 @@ output follows the port directly, so that scan controls it.
      - At power-up the synchronizer holds unknown values until it has sampled the port low three
        times. Two more edges then clear every flop, including those behind a clock gate, which
        the reset opens. Three cycles are left as margin for a sample lost to metastability at
-       either end. The handshakes need no longer reset, because each side starts a transfer only
-       once it sees the other side's level low, and the core answers a pending status clear
-       again once out of reset.
+       either end. The handshakes need no longer reset, because the core waits out an answer
+       that the reset left in flight before it pulls again, and its status-clear acknowledge
+       runs on through the reset (below).
    * - ``reg_rst_n``
      - 8 reg_clk cycles, clock running
      - The same count on reg_clk. The register side holds the configuration snapshot and the
@@ -670,13 +672,24 @@ A reset of one domain alone has these effects.
 ``core_rst_n`` alone
    All core state is cleared. Packets in flight are lost, including beats already taken from
    the link and beats waiting on the output link. The sticky bits CLAMP, SHORT and LONG and the
-   BUSY level are cleared, and a packet cut by the reset sets none of them. A status clear in
-   flight is applied after the reset, to bits that are already 0, and its handshake closes. The
-   registers keep their contents, and the configuration is pulled again at the next packet
-   start. The register side's answer to a pull that the reset interrupted can still arrive and
-   answer that next pull. Its snapshot is then at most three core_clk cycles older than the new
-   request, less than one reg_clk cycle, so it holds every write acknowledged before the
-   request.
+   BUSY level are cleared, and a packet cut by the reset sets none of them. The registers keep
+   their contents, and the configuration is pulled again at the next packet start.
+
+   A pull that the reset cuts can still be answered. The register side may have sampled the
+   request just before it fell at the first edge of the reset, and it then raises its
+   acknowledge up to two reg_clk periods later, which passes the core's synchronizer within
+   three more core_clk cycles (23 cycles at the rated periods). Taken by the next pull, that
+   answer would bring a snapshot from before the next packet's first beat. The core therefore
+   starts no pull until 32 core_clk cycles after it leaves reset (``minv_config_pull``). With the
+   reset's minimum length the request has then been low for at least 39 cycles, which covers a
+   reg_clk period of up to 18 ns, and an old acknowledge that is still high holds the pull back
+   until it falls. The next pull's snapshot is thus taken after its request, and it holds every
+   write acknowledged before the packet's first beat.
+
+   A status clear in flight is applied during the reset, to bits that the reset clears anyway.
+   The core's acknowledge has no reset and runs on through it, because an acknowledge dropped by
+   the reset would be raised again afterwards for the same request, and the register side could
+   take it for the answer to its next clear.
 
 ``reg_rst_n`` alone
    The registers return to their reset values and CFG_ERR is cleared. A status clear that has
@@ -686,8 +699,12 @@ A reset of one domain alone has these effects.
    STATUS again once the register side is out of reset.
 
 Both crossings are four-phase, and each side starts a transfer only when it sees the other
-side's level low. A reset of either side at any point of a transfer therefore leaves both sides
-consistent.
+side's level low. A register reset lasts at least eight reg_clk cycles. That is longer than the
+core takes to see an acknowledge that the reset cut short and drop its request (three core_clk
+cycles, 30 ns at the slowest core_clk) plus the three reg_clk cycles in which the register side
+sees the request fall, so the register side never answers a pull again after the core has taken
+its answer. For the same reason the core's acknowledge of a status clear that the reset cut has
+risen and fallen before the register side leaves reset.
 
 Modes and scan
 --------------
@@ -1197,11 +1214,14 @@ one does.
        kit's 600 core cells
      - placement padding of one site left and right on those masters before every legalization
 
-Checks of our own (``make check-layout``) read the routed database and fail on a wire, via or pin
-on a reserved track, a trunk segment below M6, or a qualifying cell without a free site beside
-it. They found the reserved tracks clean (the closest M7 shape 0.032 um from a reserved wire),
-every one of 25,244 padded cells with its free sites, and 1,036 lower-metal trunk shapes away from
-pins on 70 of 113 trunk nets (run 09). The check therefore fails on the clock trunks alone.
+Two checks of our own read the routed database. ``make check-layout`` fails on a wire, via or
+pin on a reserved track, a qualifying cell without a free site beside it, an SLVT share over 35%
+or a utilization outside its band. ``make check-trunks`` holds the trunk rule alone and fails on
+a trunk shape below M6 away from the net's pins. Each has its own verdict, so that the trunk rule
+can stand open while the other rules still fail sign-off. In run 09 they found the reserved
+tracks clean (the closest M7 shape 0.032 um from a reserved wire), every one of 25,244 padded
+cells with its free sites, and 1,036 lower-metal trunk shapes away from pins on 70 of 113 trunk
+nets, so ``make check-trunks`` fails.
 
 For the top, two hand-off checks go further. ``make check-top-route`` places the abstract in a
 small top, puts a net on every reserved M7 track across it and routes them with OpenROAD's
