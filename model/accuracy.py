@@ -298,33 +298,120 @@ def dip_study(lines):
                  f" {ser[-8:].min():.1f} dB; {int((~valid).sum())} tones not positive definite in double precision")
 
 
-def threshold(build, scales, degree):
-    """Per scale the minimum SER over valid tones and whether a lane saturated, and the smallest scale still at the bound."""
-    results = []
-    for scale in scales:
-        ser, valid, _, _, saturated = synthetic_run(build(scale), degree)
-        failing = valid & (ser < BOUND_DB)
-        results.append((ser[valid].min(), bool(saturated[failing].any())))
+GAIN_SCALES = (0.9, 0.8, 0.7, 0.6, 0.5, 0.4, 0.3, 0.25, 0.2, 0.16, 0.12, 0.1, 0.08, 0.06, 0.04)
+GAIN_SWEEP_FLOOR = 0.1
+GAIN_PACKETS = (20, 16)
+LAST_SIX = -1
+
+
+def gain_step_job(arguments):
+    """(min SER over valid tones, saturated lane on a tone below the bound, float determinant <= 0 unclamped)."""
+    count, placement, degree, scale = arguments
+    if placement == LAST_SIX:
+        matrices = step_case(scale, count)
+    else:
+        matrices = spike_case(scale, count, placement)
+    reference, reference_det = float_reference(matrices, 0, degree)
+    measured, _, clamps, saturated = fixed_run(matrices, 0, degree)
+    ser = signal_to_error(reference, measured)
+    valid = valid_inverse(reference, reference_det)
+    failing = valid & (ser < BOUND_DB)
+    return ser[valid].min(), bool(saturated[failing].any()), bool(np.any((reference_det <= 0) & ~clamps))
+
+
+def placement_classes(count):
+    """(name, placements) of the step, in print order."""
+    return [("tone 0", [0]),
+            (f"tones 3-{count - 5}", list(range(3, count - 4))),
+            (f"tone {count - 1}", [count - 1]),
+            ("last six", [LAST_SIX]),
+            ("tone 1", [1]),
+            ("tone 2", [2]),
+            (f"tone {count - 4}", [count - 4]),
+            (f"tone {count - 3}", [count - 3]),
+            (f"tone {count - 2}", [count - 2])]
+
+
+def placement_names(placements):
+    """Runs of base tones as 'a-b', then 'last six'."""
+    tones = sorted(p for p in placements if p != LAST_SIX)
+    runs = []
+    for tone in tones:
+        if runs and tone == runs[-1][1] + 1:
+            runs[-1][1] = tone
+        else:
+            runs.append([tone, tone])
+    names = [f"{low}" if low == high else f"{low}-{high}" for low, high in runs]
+    if LAST_SIX in placements:
+        names.append("last six")
+    return ", ".join(names) if names else "none"
+
+
+def holding_scale(values):
+    """Smallest scale down to which every scale from the largest keeps the bound, None if the largest fails."""
     holding = None
-    for scale, (value, _) in zip(scales, results):
+    for scale, value in zip(GAIN_SCALES, values):
         if value < BOUND_DB:
             break
         holding = scale
-    return results, holding
+    return holding
 
 
-def gain_step_study(lines):
-    scales = (0.5, 0.4, 0.3, 0.25, 0.2, 0.16, 0.12, 0.1, 0.08, 0.06, 0.04)
-    lines.append("")
-    lines.append("Largest gain change inside a window that keeps 40 dB (minimum SER over valid tones, s where a")
-    lines.append("tone below the bound had a saturated lane)")
-    lines.append("  scale c              " + " ".join(f"{s:6.2f} " for s in scales))
-    for name, build in (("c I at one tone", spike_case), ("c I last six", step_case)):
+def gain_step_study(pool, lines):
+    jobs = []
+    for count in GAIN_PACKETS:
         for degree in DEGREES:
-            results, holding = threshold(build, scales, degree)
-            limit = f"holds down to c = {holding}" if holding is not None else "fails at every c"
-            cells = " ".join(f"{value:6.1f}{'s' if saturated else ' '}" for value, saturated in results)
-            lines.append(f"  {name:16s} D{degree} " + cells + f"  {limit}")
+            for placement in list(range(count)) + [LAST_SIX]:
+                for scale in GAIN_SCALES:
+                    jobs.append((count, placement, degree, scale))
+    results = dict(zip(jobs, pool.map(gain_step_job, jobs, chunksize=8)))
+    swept = [s for s in GAIN_SCALES if s >= GAIN_SWEEP_FLOOR]
+
+    lines.append("")
+    lines.append("Gain change inside a window: c I at one base tone among full-scale I, or at the last six base")
+    lines.append("tones. Minimum SER over valid tones and over the placements of a class; s where a tone below the")
+    lines.append("bound had a saturated lane, n where the double-precision determinant is <= 0 on a tone that the")
+    lines.append("fixed point does not clamp.")
+    for count in GAIN_PACKETS:
+        lines.append("")
+        lines.append(f"{count} base tones")
+        lines.append(("  scale c            " + " ".join(f"{s:6.2f}  " for s in GAIN_SCALES)).rstrip())
+        summary = []
+        for name, placements in placement_classes(count):
+            for degree in DEGREES:
+                cells = []
+                for scale in GAIN_SCALES:
+                    chosen = [results[(count, p, degree, scale)] for p in placements]
+                    cells.append((min(c[0] for c in chosen), any(c[1] for c in chosen), any(c[2] for c in chosen)))
+                lines.append((f"  {name:12s} D{degree}  " + " ".join(
+                    f"{value:6.1f}{'s' if saturated else ' '}{'n' if unclamped else ' '}"
+                    for value, saturated, unclamped in cells)).rstrip())
+
+                # worst placement over the swept scales
+                value, scale, placement = min((results[(count, p, degree, s)][0], s, p) for p in placements for s in swept)
+                where = "last six" if placement == LAST_SIX else f"tone {placement}"
+                holding = holding_scale([cell[0] for cell in cells])
+                if holding is None:
+                    limit = f"fails at c = {GAIN_SCALES[0]}"
+                else:
+                    limit = f"holds down to c = {holding}"
+                unclamped = ", ".join(str(s) for s, cell in zip(GAIN_SCALES, cells) if cell[2])
+                line = f"  {name:12s} D{degree}  {value:6.1f} dB at c = {scale:<4} ({where:8s})  {limit:22s}"
+                if unclamped:
+                    line += f"  unclamped at c = {unclamped}"
+                summary.append(line.rstrip())
+        lines.append(f"  worst from c = {GAIN_SCALES[0]} to {GAIN_SWEEP_FLOOR}, largest change that keeps {BOUND_DB:.0f} dB")
+        lines.extend(summary)
+
+        # placements that keep the bound over the whole sweep
+        for degree in DEGREES:
+            holding = []
+            for placement in list(range(count)) + [LAST_SIX]:
+                cells = [results[(count, placement, degree, s)] for s in swept]
+                if all(value >= BOUND_DB and not unclamped for value, _, unclamped in cells):
+                    holding.append(placement)
+            lines.append(f"  D{degree} keeps {BOUND_DB:.0f} dB from c = {GAIN_SCALES[0]} to {GAIN_SWEEP_FLOOR} at: "
+                         + placement_names(holding))
 
 
 # interpolation scheme on the real tone plan
@@ -413,9 +500,9 @@ def main():
     with Pool(WORKERS) as pool:
         channel_study(pool, lines)
         tone_plan_study(pool, lines)
-    full_scale_study(lines)
-    dip_study(lines)
-    gain_step_study(lines)
+        full_scale_study(lines)
+        dip_study(lines)
+        gain_step_study(pool, lines)
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     os.makedirs(os.path.dirname(OUTPUT), exist_ok=True)
