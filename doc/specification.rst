@@ -577,21 +577,20 @@ only for delay spreads up to about 25 ns.
 Gain change within a window
 ---------------------------
 
-A window whose base tones differ widely in gain stresses the shared exponents. The accuracy
-study (``model/accuracy.py``) places c x I among full-scale I at each base tone of a packet of 16
-and of 20 base tones in turn, and separately at the last six base tones, for c from 0.9 down to
+A window whose base tones differ widely in gain stresses the shared exponents. The accuracy study
+(``model/accuracy.py``) places c x I among full-scale I at each base tone of a packet of B = 16
+and of B = 20 base tones in turn, and at the last six base tones together, for c from 0.9 down to
 0.04. At degree 4 the 40 dB bound holds down to c = 0.1, a factor of 10 in the matrix and 10^4 in
-the determinant, for a step at base tone 0, at base tones 3 to B - 5, at base tone B - 1 and at
-the last six, with 43.2 dB at c = 0.1 and 37.2 dB at c = 0.08. At base tones 1, 2 and B - 4 to
-B - 2 the step lies in a window held at the packet edge, whose polynomial in the first or last
-intervals overshoots the base tones by more than the lanes' one guard bit holds, so the lanes
-saturate, the worst tone falls to between 4.4 and 30.4 dB for some c from 0.9 to 0.1, and at base
-tones 1, B - 3 and B - 2 the double-precision determinant goes below 0 on tones that the fixed
-point does not clamp. At degree 5 the bound holds down to c = 0.1 at base tones 4 to B - 6, at
-B - 1 and at the last six, and down to c = 0.4 at base tone 0, while base tones 3 and B - 5 fail
-as the edge placements do (22.1 and 10.3 dB at worst). At degree 6 it holds down to c = 0.1 only
-at base tones 5 to B - 7 and at B - 1, and a step at the last six fails at every c from 0.7 down
-because the extrapolation over the last interval saturates the lanes.
+the determinant, for a step at base tone 0, 3 to B - 5 or B - 1 and at the last six, with 43.2 dB
+at c = 0.1 and 37.2 dB at c = 0.08. At base tones 1, 2 and B - 4 to B - 2 the window is held at
+the packet edge and its polynomial overshoots the base tones by more than the lanes' guard bit
+holds, so the lanes saturate, the worst tone falls as low as 4.4 dB for some c from 0.9 to 0.1,
+and at 1, B - 3 and B - 2 the double-precision determinant can fall below 0 where the fixed point
+does not clamp. At degree 5 the bound holds down to c = 0.1 at base tones 4 to B - 6, B - 1 and
+the last six, and down to c = 0.4 at base tone 0, while base tones 3 and B - 5 fall as low as 22.1
+and 10.3 dB. At degree 6 it holds down to c = 0.1 only at base tones 5 to B - 7 and B - 1, and a
+step at the last six fails from c = 0.7 down, because the extrapolation over the last interval
+saturates the lanes.
 
 
 Special cases
