@@ -108,6 +108,23 @@ def dip(rng, degree):
     return [packet(spike, 128, 0), packet(step, 128, 0)]
 
 
+# Core reset during a configuration pull: the first packet is cut by the reset, and the next one
+# must use a NOISE_VAR or TONE_COUNT written just before its first beat. The stale configuration
+# must change the output, or the testbench could not tell the two apart.
+
+def reset_pull_write(rng, degree):
+    shortest = 8 * (degree + 1)
+    matrices = channel(rng, shortest // 8 + 1, degree)
+    noise_before = 0x0200
+    noise_after = 0x1800
+    records = [packet(matrices[:-1], shortest, 0, load_en=1, noise_var=noise_before),
+               packet(matrices[:-1], shortest, 0, load_en=1, noise_var=noise_after),
+               packet(matrices, shortest + 8, 0, load_en=1, noise_var=noise_before)]
+    if run_packets(records[:1], degree)[0] == run_packets(records[1:2], degree)[0]:
+        raise AssertionError("reset_pull_write: NOISE_VAR does not change the output")
+    return records
+
+
 # Indefinite input: a Hermitian matrix whose inverse has a zero or tiny diagonal, so the weight
 # unit rounds its off-diagonal entries with very small or negative shifts and saturates them.
 
@@ -168,11 +185,11 @@ def indefinite(rng, degree):
 
 CASES = (("workload", workload), ("configs", configs), ("shortest", shortest), ("malformed", malformed),
          ("empty", empty), ("clamp", clamp), ("fullscale", fullscale), ("dip", dip),
-         ("indefinite", indefinite))
+         ("indefinite", indefinite), ("reset_pull_write", reset_pull_write))
 
 # STATUS bits each case is built to give
 EXPECTED_STATUS = {"workload": 0, "configs": 0, "shortest": 0, "malformed": 6, "empty": 3, "clamp": 1, "fullscale": 0,
-                   "indefinite": 0}
+                   "indefinite": 0, "reset_pull_write": 0}
 
 
 # files
