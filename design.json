@@ -82,7 +82,7 @@
       "+test=reset_reg +seed=22",
       "+test=reset_min +seed=23",
       "+test=reset_pull +seed=24",
-      "+test=reset_min +seed=25"
+      "+test=reset_pull_write +seed=26"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,7 @@ module minv_tb;
   localparam int INTERVAL_CYCLES = 44;
   localparam int CHANNEL_CYCLES_LIMIT = 12000;
 
+  localparam logic [3:0] STATUS_SHORT = 4'b0010;
   localparam logic [3:0] STATUS_LONG = 4'b0100;
   localparam logic [3:0] STATUS_CFG_ERR = 4'b1000;
 
@@ -194,11 +195,18 @@ module minv_tb;
     end
   end
 
+  // A stretched low phase moves reg_clk against core_clk
+  real reg_stretch_ns = 0.0;
+
   initial begin
     #(reg_phase_ns);
     forever begin
       #(reg_period_ns / 2.0);
       reg_clk = ~reg_clk;
+      if (!reg_clk && reg_stretch_ns > 0.0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -1134,6 +1142,9 @@ module minv_tb;
       reset_across_clear(1'b1, step);
       step = step + random_range(6, 10);
     end
+    status_clear_collisions();
+    load_reset_case();
+    write_known_config(1'b0);
     run_known(1'b0, "known packet at the end");
     check_status(4'h0, "end");
   endtask
@@ -1285,7 +1296,7 @@ module minv_tb;
     ready_percent = random_range(60, 95);
     stall_permille = 1;
     write_known_config(1'b0);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       int offset;
       int kind;
       string where;
@@ -1338,6 +1349,420 @@ module minv_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // crossings after a core reset
+
+  localparam int PLAN_REG_EDGES = 9;
+  localparam int PULL_CYCLES_MIN = 26;
+  localparam int PULL_CYCLES_MAX = 36;
+  localparam int PULL_HOLD_OFF_CYCLES = 32;
+  localparam int STATUS_POLLS = 8;
+
+  realtime ack_time = -1.0;
+
+  always @(posedge csr_ack) begin
+    ack_time = $realtime;
+  end
+
+  // time since the last core_clk rising edge at or before t
+  function automatic real core_phase(input realtime t);
+    real since;
+    since = t - core_period_ns / 2.0;
+    return since - core_period_ns * $floor(since / core_period_ns + 0.0001);
+  endfunction
+
+  function automatic realtime next_core_edge(input realtime t);
+    return t - core_phase(t) + core_period_ns;
+  endfunction
+
+  task automatic wait_until(input realtime t, input string where);
+    if (t < $realtime - 0.0005) begin
+      fail($sformatf("%s: planned time %t already past", where, t));
+      finish_run();
+    end
+    #(t - $realtime);
+  endtask
+
+  // reg_clk rising edges move to the given fraction of a core cycle after core_clk's
+  task automatic set_reg_phase(input real fraction);
+    real shift;
+    @(posedge reg_clk);
+    shift = fraction * core_period_ns - core_phase($realtime);
+    if (shift < 0.0) begin
+      shift = shift + core_period_ns;
+    end
+    reg_stretch_ns = shift;
+    repeat (2) @(posedge reg_clk);
+  endtask
+
+  function automatic real sweep_fraction(input int index);
+    return 0.1 + 0.2 * real'(index % 5);
+  endfunction
+
+  // gram_ready cycles at 0 after the last taken sop beat, -1 until it returns or when a reset cuts the pull
+  logic pull_timing = 1'b0;
+  longint pull_start_cycle = 0;
+  int pull_cycles = -1;
+
+  always @(posedge core_clk) begin
+    if (pull_timing && gram_ready) begin
+      pull_timing = 1'b0;
+      pull_cycles = int'(core_cycle - pull_start_cycle) - 1;
+    end
+    if (!core_rst_n) begin
+      pull_timing = 1'b0;
+    end
+    if (gram_valid && gram_ready && gram_sop) begin
+      pull_timing = 1'b1;
+      pull_start_cycle = core_cycle;
+      pull_cycles = -1;
+    end
+  end
+
+  // pull lengths: from an idle block, after a core reset with the sop beat offered in its first cycle, and later
+  localparam int PULL_IDLE = 0;
+  localparam int PULL_RESET_FIRST = 1;
+  localparam int PULL_RESET_LATER = 2;
+  int pull_count [0:2] = '{0, 0, 0};
+  int pull_min [0:2] = '{0, 0, 0};
+  int pull_max [0:2] = '{0, 0, 0};
+
+  // A sop beat taken at edge take_edge after the core domain leaves reset waits out the hold-off
+  // after the reset; take_edge is -1 for a block that has not been reset lately.
+  task automatic record_pull(input int kind, input int take_edge, input string where);
+    int hold_off;
+    hold_off = (take_edge >= 0 && take_edge < PULL_HOLD_OFF_CYCLES) ? PULL_HOLD_OFF_CYCLES - take_edge : 0;
+    if (pull_cycles < 0) begin
+      fail($sformatf("%s: gram_ready did not return after the sop beat", where));
+      return;
+    end
+    if (pull_cycles < PULL_CYCLES_MIN + hold_off || pull_cycles > PULL_CYCLES_MAX + hold_off) begin
+      fail($sformatf("%s: gram_ready stayed 0 for %0d cycles after the sop beat, not %0d to %0d",
+                     where, pull_cycles, PULL_CYCLES_MIN + hold_off, PULL_CYCLES_MAX + hold_off));
+    end
+    if (pull_count[kind] == 0 || pull_cycles < pull_min[kind]) begin
+      pull_min[kind] = pull_cycles;
+    end
+    if (pull_count[kind] == 0 || pull_cycles > pull_max[kind]) begin
+      pull_max[kind] = pull_cycles;
+    end
+    pull_count[kind] = pull_count[kind] + 1;
+  endtask
+
+  task automatic print_pulls();
+    string names [0:2];
+    names = '{"idle", "reset_first", "reset_later"};
+    for (int kind = 0; kind < 3; kind++) begin
+      if (pull_count[kind] > 0) begin
+        $display("%0d pulls %s", pull_count[kind], names[kind]);
+        $display("FIGURE pull_%s_min_cycles %0d", names[kind], pull_min[kind]);
+        $display("FIGURE pull_%s_max_cycles %0d", names[kind], pull_max[kind]);
+      end
+    end
+  endtask
+
+  // Packet 0's pull is cut by a core reset of the minimum length, delay cycles after its sop
+  // beat. A write of packet next's NOISE_VAR or TONE_COUNT is acknowledged less than lead + 1
+  // cycles before next's sop beat, which is offered from the first cycle after the reset.
+  task automatic reset_pull_write_once(input int next, input int delay, input int lead, input real fraction);
+    logic [7:0] address;
+    logic [31:0] value;
+    realtime ack_planned;
+    realtime take_planned;
+    realtime reset_edge;
+    realtime first_edge;
+    real reset_phase;
+    logic accepted;
+    logic sent;
+    string where;
+    address = (next == 1) ? ADDR_NOISE_VAR : ADDR_TONE_COUNT;
+    value = (next == 1) ? packet_noise[next] : packet_tones[next];
+    reset_phase = random_phase() * core_period_ns;
+    where = $sformatf("%s acknowledged in the %0d ns before the sop beat, reset %0d cycles into the pull, reg_clk %0.1f ns after core_clk",
+                      (next == 1) ? "NOISE_VAR" : "TONE_COUNT", lead + 1, delay, fraction * core_period_ns);
+
+    // plan from a reg_clk edge: the acknowledge, the sop beat after it, the reset before it
+    set_reg_phase(fraction);
+    @(posedge reg_clk);
+    ack_planned = $realtime + PLAN_REG_EDGES * reg_period_ns;
+    take_planned = next_core_edge(ack_planned) + lead * core_period_ns;
+    reset_edge = take_planned - (RESET_CYCLES + SYNC_STAGES + 2) * core_period_ns;
+    first_edge = reset_edge - delay * core_period_ns;
+    expect_beats(segment_first[next], segment_beats[next]);
+    fork
+      begin
+        wait_until(first_edge - core_period_ns + core_skew_ns, where);
+        gram_valid = 1'b1;
+        gram_sop = 1'b1;
+        gram_data = in_words[packet_first_beat[0] * 2 + 1];
+        gram_exp = packet_exp[0];
+        @(posedge core_clk);
+        accepted = gram_ready;
+        #(core_skew_ns);
+        gram_valid = 1'b0;
+        if (!accepted) begin
+          fail({where, ": first sop beat not taken at once"});
+        end
+
+        wait_until(reset_edge + reset_phase, where);
+        core_rst_n = 1'b0;
+        #(RESET_CYCLES * core_period_ns);
+        core_rst_n = 1'b1;
+        core_release_time = $realtime;
+
+        // first cycle after the domain leaves reset
+        wait_until(reset_edge + (RESET_CYCLES + SYNC_STAGES) * core_period_ns + core_skew_ns, where);
+        send_packet(next, 1'b0, sent);
+      end
+      begin
+        // request taken one edge before the planned acknowledge
+        wait_until(ack_planned - 2.5 * reg_period_ns, where);
+        csr_write_word(address, value);
+      end
+    join
+    if (ack_time < ack_planned - 0.001 || ack_time > ack_planned + 0.001) begin
+      fail($sformatf("%s: write acknowledged at %t, planned %t", where, ack_time, ack_planned));
+    end
+    if (packet_start_time < take_planned - 0.001 || packet_start_time > take_planned + 0.001) begin
+      fail($sformatf("%s: sop beat taken at %t, not at the second edge after the reset (%t)",
+                     where, packet_start_time, take_planned));
+    end
+    wait_drain(where);
+    record_pull(PULL_RESET_FIRST, 2, where);
+    check_status(4'h0, where);
+    csr_write_word(address, (next == 1) ? packet_noise[0] : packet_tones[0]);
+  endtask
+
+  // Pulls after a core reset, for sop beats offered 0 to 40 cycles after it. Every other reset
+  // comes within 30 cycles of the previous sop beat, so it may cut that pull.
+  task automatic reset_pull_offsets();
+    logic accepted;
+    realtime leave_edge;
+    realtime take_expected;
+    real reset_phase;
+    int offset;
+    int waited;
+    string where;
+    for (int i = 0; i < 60; i++) begin
+      offset = (i % 3 == 0) ? 0 : random_range(1, 40);
+      reset_phase = random_phase() * core_period_ns;
+      where = $sformatf("sop beat offered %0d cycles after a core reset", offset);
+      @(posedge core_clk);
+      #(reset_phase);
+      core_rst_n = 1'b0;
+      #(RESET_CYCLES * core_period_ns);
+      core_rst_n = 1'b1;
+      leave_edge = next_core_edge($realtime) + (SYNC_STAGES - 1) * core_period_ns;
+      wait_until(leave_edge + offset * core_period_ns + core_skew_ns, where);
+      offer_beat(1'b1, in_words[packet_first_beat[0] * 2 + 1], packet_exp[0], accepted);
+      gram_valid = 1'b0;
+      take_expected = leave_edge + ((offset == 0) ? 2 : offset + 1) * core_period_ns;
+      if (accept_time < take_expected - 0.001 || accept_time > take_expected + 0.001) begin
+        fail($sformatf("%s: taken at %t, expected %t", where, accept_time, take_expected));
+      end
+      if (i % 2 == 0) begin
+        waited = 0;
+        while (pull_cycles < 0 && waited < 500) begin
+          core_step();
+          waited = waited + 1;
+        end
+        record_pull((offset == 0) ? PULL_RESET_FIRST : PULL_RESET_LATER, (offset == 0) ? 2 : offset + 1, where);
+        set_reg_phase(sweep_fraction(i / 2));
+      end else begin
+        repeat (random_range(0, 30)) core_step();
+      end
+    end
+    core_reset_pulse(RESET_CYCLES, 1'b1);
+  endtask
+
+  // packet 0 from an idle block at several reg_clk phases
+  task automatic idle_pulls();
+    logic sent;
+    for (int i = 0; i < 10; i++) begin
+      set_reg_phase(sweep_fraction(i) + 0.1 * real'(i / 5));
+      repeat (random_range(0, 9)) core_step();
+      expect_beats(segment_first[0], segment_beats[0]);
+      send_packet(0, 1'b0, sent);
+      wait_drain("idle pull");
+      record_pull(PULL_IDLE, -1, "idle pull");
+    end
+  endtask
+
+  task automatic test_reset_pull_write();
+    int iteration;
+    load_case("reset_pull_write");
+    if (packet_count != 3 || segment_count != 3 || !packet_load[0] || !packet_load[1] || !packet_load[2]
+        || packet_noise[1] == packet_noise[0] || packet_noise[2] != packet_noise[0]
+        || packet_tones[1] != packet_tones[0] || packet_tones[2] == packet_tones[0]) begin
+      fail("reset_pull_write: packets are not one configuration and one change of each register");
+      finish_run();
+    end
+    gap_percent = 0;
+    ready_percent = 100;
+    stall_permille = 0;
+    known_packet = 0;
+    write_config(0, 1'b1);
+    idle_pulls();
+
+    // resets 8 to 17 cycles into the pull first, then 4 to 7 and 18 to 24
+    iteration = 0;
+    for (int i = 0; i < 21; i++) begin
+      int delay;
+      delay = 4 + (i + 4) % 21;
+      for (int lead = 0; lead < 3; lead++) begin
+        for (int next = 1; next <= 2; next++) begin
+          reset_pull_write_once(next, delay, lead, sweep_fraction(iteration));
+          iteration = iteration + 1;
+        end
+      end
+    end
+
+    reset_pull_offsets();
+    run_known(1'b1, "packet 0 after the pull sweep");
+    check_status(4'h0, "end");
+    print_pulls();
+  endtask
+
+  // reads of STATUS, each with the reg_clk edge at which it took its value
+  logic [31:0] poll_values [$];
+  realtime poll_times [$];
+
+  task automatic poll_status();
+    logic [31:0] rdata;
+    csr_read_word(ADDR_STATUS, rdata);
+    poll_values.push_back(rdata);
+    poll_times.push_back(ack_time);
+  endtask
+
+  // A clear of SHORT is cut by a core reset of the minimum length, step cycles after the clear's
+  // acknowledge. A stray beat offered from the first cycle after the reset sets LONG, and a clear
+  // of LONG is acknowledged slot reg_clk cycles after the earliest edge that follows the beat.
+  // STATUS is read back to back throughout.
+  task automatic reset_clear_once(input int step, input int slot, input real fraction);
+    logic [31:0] rdata;
+    logic accepted;
+    realtime first_ack;
+    realtime second_ack;
+    realtime reset_edge;
+    realtime entry_time;
+    realtime event_planned;
+    real reset_phase;
+    logic sent;
+    int index;
+    int edges;
+    string where;
+    where = $sformatf("core reset %0d cycles after a SHORT clear, LONG clear in slot %0d, reg_clk %0.1f ns after core_clk",
+                      step, slot, fraction * core_period_ns);
+    reset_phase = random_phase() * core_period_ns;
+
+    // SHORT from the empty case's first packet, which the second one's sop beat ends early
+    expect_beats(segment_first[0], segment_beats[0]);
+    send_packet(0, 1'b0, sent);
+    index = packet_first_beat[1];
+    offer_beat(1'b1, in_words[index * 2 + 1], packet_exp[1], accepted);
+    gram_valid = 1'b0;
+    wait (!pull_open);
+    set_reg_phase(fraction);
+    csr_read_word(ADDR_STATUS, rdata);
+    if ((rdata[3:0] & STATUS_SHORT) == 4'h0) begin
+      fail($sformatf("%s: STATUS reads %h after a packet ended early", where, rdata));
+    end
+
+    // plan from a reg_clk edge
+    @(posedge reg_clk);
+    first_ack = $realtime + 3 * reg_period_ns;
+    reset_edge = next_core_edge(first_ack) + step * core_period_ns;
+    entry_time = reset_edge + SYNC_STAGES * core_period_ns;
+    event_planned = reset_edge + (RESET_CYCLES + SYNC_STAGES + 2) * core_period_ns;
+    edges = int'($ceil((event_planned - first_ack) / reg_period_ns));
+    if (edges < 4) begin
+      edges = 4;
+    end
+    second_ack = first_ack + (edges + slot) * reg_period_ns;
+    poll_values.delete();
+    poll_times.delete();
+    fork
+      begin
+        wait_until(reset_edge + reset_phase, where);
+        core_rst_n = 1'b0;
+        #(RESET_CYCLES * core_period_ns);
+        core_rst_n = 1'b1;
+        core_release_time = $realtime;
+        expect_queue.delete();
+        wait_until(reset_edge + (RESET_CYCLES + SYNC_STAGES) * core_period_ns + core_skew_ns, where);
+        offer_beat(1'b0, 64'h0123_4567_89ab_cdef, 6'h0, accepted);
+        gram_valid = 1'b0;
+        if (accept_time < event_planned - 0.001 || accept_time > event_planned + 0.001) begin
+          fail($sformatf("%s: stray beat taken at %t, not at the second edge after the reset (%t)",
+                         where, accept_time, event_planned));
+        end
+      end
+      begin
+        wait_until(first_ack - 2.5 * reg_period_ns, where);
+        clear_status(STATUS_SHORT, where);
+        if (ack_time < first_ack - 0.001 || ack_time > first_ack + 0.001) begin
+          fail($sformatf("%s: SHORT clear acknowledged at %t, planned %t", where, ack_time, first_ack));
+        end
+        while ($realtime + 4.0 * reg_period_ns < second_ack - 2.5 * reg_period_ns) begin
+          poll_status();
+        end
+        wait_until(second_ack - 2.5 * reg_period_ns, where);
+        clear_status(STATUS_LONG, where);
+        if (ack_time < second_ack - 0.001 || ack_time > second_ack + 0.001) begin
+          fail($sformatf("%s: LONG clear acknowledged at %t, planned %t", where, ack_time, second_ack));
+        end
+        repeat (STATUS_POLLS) poll_status();
+      end
+    join
+
+    // SHORT stays clear; CLAMP and BUSY are gone three reg_clk cycles after the reset takes
+    // effect; LONG reads 0 before the stray beat and from the LONG clear's acknowledge on
+    for (int i = 0; i < poll_values.size(); i++) begin
+      logic [31:0] allowed;
+      allowed = {23'h0, 1'b1, 4'h0, 4'b0101};
+      if (poll_times[i] - reg_period_ns >= entry_time + SYNC_STAGES * reg_period_ns) begin
+        allowed[8] = 1'b0;
+        allowed[0] = 1'b0;
+      end
+      if (poll_times[i] <= event_planned || poll_times[i] >= second_ack) begin
+        allowed[2] = 1'b0;
+      end
+      if ((poll_values[i] & ~allowed) != 32'h0) begin
+        fail($sformatf("%s: STATUS read at %t gives %h (SHORT clear acknowledged at %t, reset from %t, stray beat at %t, LONG clear acknowledged at %t)",
+                       where, poll_times[i], poll_values[i], first_ack, entry_time, event_planned, second_ack));
+      end
+    end
+    repeat (10) @(posedge reg_clk);
+    check_status(4'h0, where);
+  endtask
+
+  task automatic status_clear_collisions();
+    int iteration;
+    load_case("empty");
+    if (packet_count != 2 || segment_count != 2 || packet_beats[0] >= 4 || case_status != (STATUS_SHORT | 4'b0001)) begin
+      fail("empty: not one packet ended early by a whole one");
+      finish_run();
+    end
+    write_config(1, 1'b0);
+    gap_percent = 0;
+    ready_percent = 100;
+    stall_permille = 0;
+    iteration = 0;
+    for (int step = 0; step <= 26; step++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        reset_clear_once(step, slot, sweep_fraction(iteration));
+        iteration = iteration + 1;
+      end
+    end
+  endtask
+
+  task automatic test_reset_clear();
+    status_clear_collisions();
+    known_packet = 1;
+    run_known(1'b0, "known packet after the clear sweep");
+    check_status(4'h0, "end");
+  endtask
+
+  // ------------------------------------------------------------------
 
   longint watchdog_cycles = 2000000;
 
@@ -1371,6 +1796,8 @@ module minv_tb;
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
       "reset_pull": test_reset_pull();
+      "reset_pull_write": test_reset_pull_write();
+      "reset_clear": test_reset_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
