@@ -1250,9 +1250,16 @@ The self-checking testbench (``tb/minv_tb.sv``, run by ``tests/bench.sh``) drive
 the model's vectors in ``tests/cases/`` and checks every output beat, every status read and the
 link and register protocols of the interface specification. Its twelve runs are ``workload``,
 ``configs``, ``shortest``, ``malformed``, ``clamp``, ``fullscale``, ``dip``, ``reset_core``,
-``reset_reg``, ``reset_pull`` and two seeds of ``reset_min``. The workload run also judges
-throughput, as described under Cycles per channel. The clamp run adds the ``indefinite`` case,
-whose matrices have zero, negative and tiny diagonals.
+``reset_reg``, ``reset_pull``, ``reset_pull_write`` and ``reset_min``. The workload run also
+judges throughput, as described under Cycles per channel. The clamp run adds the ``indefinite``
+case, whose matrices have zero, negative and tiny diagonals. The ``reset_pull_write`` run cuts a
+pull with a core reset of the minimum length 4 to 24 cycles after its first beat, acknowledges a
+NOISE_VAR or TONE_COUNT write in the last 1 to 3 ns before the next packet's first beat, which is
+offered from the first cycle after the reset, at five phases of reg_clk, and checks that packet
+against the model and every pull's length against Flow and throughput. The ``reset_core`` run also
+sweeps a core reset across a status clear that is followed by a second clear, and reads STATUS
+back to back. That sweep never provoked a second acknowledge taken for the next clear, so the
+status-clear acknowledge's running through a core reset rests on the reasoning under Resets.
 
 ``scripts/fourstate.sh`` simulates the RTL top in Icarus with four-state values and fails when a
 control output is unknown after either reset. It passes on the RTL.
@@ -1262,8 +1269,9 @@ each mode and corner with extracted parasitics, and no block timing model takes 
 models in the hand-off views are built from the same layout for the top.
 
 After layout, ``make check-scan`` traces the eight scan chains in the final netlist and shifts a
-marker and a random sequence through each in shift mode, and ``make check-layout`` holds the
-routed database to the three manufacturability rules, the SLVT share and the utilization.
+marker and a random sequence through each in shift mode, and ``make check-layout`` and
+``make check-trunks`` hold the routed database to the three manufacturability rules, the SLVT
+share and the utilization.
 
 Sign-off's mutants check in run 06 drew 30 mutants over all modules and 20 in control logic
 from the frozen RTL. The bench caught 28 and 17 of them, against bars of 26 and 14, and run 09
