@@ -3,7 +3,7 @@
 CLOCK_CORNERS := SS TT FF
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: check-rules check-rules-fault check-layout check-clock test-checks
+.PHONY: check-rules check-rules-fault check-layout check-trunks check-clock test-checks
 
 # Every value of the rule set against the kit, and the same on copies loosened in one value each
 check-rules: $(RULES_DIR)/rules.tcl
@@ -16,6 +16,11 @@ check-layout: $(BUILD)/final.odb
 	ODB=$< RULES=$(RULES_DIR)/rules.json JSON=$(CHECKS_DIR)/check_layout.json \
 	  openroad -python -no_splash -exit scripts/check_layout.py \
 	  2>&1 | tee $(BUILD)/logs/check_layout.log
+
+check-trunks: $(BUILD)/final.odb
+	SCOPE=trunks ODB=$< RULES=$(RULES_DIR)/rules.json JSON=$(CHECKS_DIR)/check_trunks.json \
+	  openroad -python -no_splash -exit scripts/check_layout.py \
+	  2>&1 | tee $(BUILD)/logs/check_trunks.log
 
 # One session for each corner, with only that corner's Liberty read. The kit has one RC
 # set, so the later corners read the first corner's extraction unless SPEF names one.

@@ -10,24 +10,11 @@ summary=$out/summary.txt
 : > "$summary"
 failed=0
 
-check() {
-    local name=$1
-    shift
-    echo "== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
-        echo "$name PASS" | tee -a "$summary"
-    elif grep -q "^$name " signoff/pending 2>/dev/null; then
-        tail -15 "$out/$name.log"
-        echo "$name OPEN, listed in signoff/pending (log $out/$name.log)" | tee -a "$summary"
-    else
-        failed=$((failed + 1))
-        tail -15 "$out/$name.log"
-        echo "$name FAIL (log $out/$name.log)" | tee -a "$summary"
-    fi
-}
+source scripts/own_check.sh
 
 check floorplan make check-floorplan BUILD="$build"
 check layout make check-layout BUILD="$build"
+check clock_trunks make check-trunks BUILD="$build"
 check clock_tree make check-clock BUILD="$build"
 check scan_shift make check-scan BUILD="$build"
 check abstract make check-abstract BUILD="$build"

@@ -13,8 +13,9 @@ export THREADS=${THREADS:-4}
 mkdir -p "$work"
 failed=0
 
+# check_layout ODB LOG [SCOPE]
 check_layout() {
-  ODB=$1 RULES=$rules openroad -python -no_splash -exit scripts/check_layout.py > "$2" 2>&1
+  SCOPE=${3:-layout} ODB=$1 RULES=$rules openroad -python -no_splash -exit scripts/check_layout.py > "$2" 2>&1
 }
 
 if [ ! -f "$base" ]; then
@@ -22,13 +23,15 @@ if [ ! -f "$base" ]; then
   exit 1
 fi
 
-# Clean database
-if check_layout "$base" "$work/clean.log"; then
-  echo "pass clean database passes"
-else
-  echo "FAIL clean database fails, see $work/clean.log"
-  failed=1
-fi
+# Clean database, both scopes
+for scope in layout trunks; do
+  if check_layout "$base" "$work/clean_$scope.log" $scope; then
+    echo "pass clean database passes ($scope)"
+  else
+    echo "FAIL clean database fails ($scope), see $work/clean_$scope.log"
+    failed=1
+  fi
+done
 
 # Faults and the failure each must add to the clean database's, {net} standing for the net
 # that the fault was put on
@@ -47,6 +50,30 @@ faults=(
   "utilization_high|FAIL utilization: .* is outside 50% to 70%"
   "utilization_low|FAIL utilization: .* is outside 50% to 70%"
 )
+# A padding fault must fail sign-off's layout check although the trunk rule is listed pending,
+# and the trunk rule alone must stand open
+pending_case() {
+  local out=$work/pending summary=$work/pending/summary.txt failed=0
+  mkdir -p "$out"
+  : > "$summary"
+  source scripts/own_check.sh
+  check layout check_layout "$1" "$out/layout_scope.log" layout > /dev/null
+  check clock_trunks check_layout "$base" "$out/trunks_scope.log" trunks > /dev/null
+  if grep -qx "layout FAIL (log $out/layout.log)" "$summary"; then
+    echo "pass pending: the padding fault fails the layout check in sign-off"
+  else
+    echo "FAIL pending: the padding fault does not fail the layout check in sign-off, see $summary"
+    pending_failed=1
+  fi
+  if grep -qE "^clock_trunks (PASS|OPEN, listed in signoff/pending)" "$summary"; then
+    echo "pass pending: $(grep '^clock_trunks' "$summary" | cut -d' ' -f1-2 | tr -d ,) on the clean database"
+  else
+    echo "FAIL pending: clock_trunks neither passes nor stands open, see $summary"
+    pending_failed=1
+  fi
+}
+pending_failed=0
+
 for entry in "${faults[@]}"; do
   fault=${entry%%|*}
   expected=${entry#*|}
@@ -59,9 +86,11 @@ for entry in "${faults[@]}"; do
   fi
   net=$(sed -n 's/^faults: net //p' "$work/$fault.make.log" | sed 's/[][\.*^$+?(){}|]/\\&/g')
   expected=${expected//\{net\}/"$net"}
-  check_layout "$copy" "$work/$fault.log"
+  scope=layout
+  [[ $fault == trunk_* ]] && scope=trunks
+  check_layout "$copy" "$work/$fault.log" $scope
   status=$?
-  added=$(grep '^FAIL' "$work/$fault.log" | grep -vxF -f <(grep '^FAIL' "$work/clean.log") | grep -E "$expected")
+  added=$(grep '^FAIL' "$work/$fault.log" | grep -vxF -f <(grep '^FAIL' "$work/clean_$scope.log") | grep -E "$expected")
   if [ $status -eq 0 ]; then
     echo "FAIL $fault: the check passes"
     failed=1
@@ -70,6 +99,9 @@ for entry in "${faults[@]}"; do
   else
     echo "FAIL $fault: fails without the expected line, see $work/$fault.log"
     failed=1
+  fi
+  if [ "$fault" = padding ]; then
+    pending_case "$copy"
   fi
   rm -f "$copy"
 done
@@ -86,6 +118,8 @@ else
   echo "FAIL clock_limits: fails without the expected lines, see $log"
   failed=1
 fi
+
+[ $pending_failed -eq 0 ] || failed=1
 
 if [ $failed -ne 0 ]; then
   echo "tests/layout: FAIL"
