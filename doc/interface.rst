@@ -543,7 +543,8 @@ Core reset
    so a beat offered from the first cycle after the reset is taken at the second edge after it.
    The first packet after the reset begins with a beat that has ``gram_sop``. Beats before it,
    including the rest of a packet that started before the reset, are stray beats and set
-   STATUS.LONG. A packet cut by the reset does not set SHORT.
+   STATUS.LONG. A packet cut by the reset does not set SHORT. The first pull after the reset
+   waits out a hold-off and so takes up to 30 cycles longer (Flow and throughput).
 
 Register reset
    A request in progress loses its acknowledge. A request that is still held when the register
