@@ -174,14 +174,22 @@ $(BUILD)/eco_vt.odb: $(BUILD)/stamps/eco_vt $(BUILD)/route.spef $(ROUTE_COUPLING
 $(BUILD)/stamps/eco_vt: $(BUILD)/slot_repair.odb FORCE
 	@$(STAMP) $@ $(BUILD)/slot_repair.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
 	  flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/eco.tcl
+# Clock pins over sign-off's slew limit at TT, and the nets that the second step splits
+$(BUILD)/clock_slew.json: $(BUILD)/stamps/clock_slew $(BUILD)/route.spef
+	IN_DB=$(BUILD)/eco_vt.odb SPEF=$(BUILD)/route.spef OUT_JSON=$@ SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/logs/clock_slew.log
+$(BUILD)/stamps/clock_slew: $(BUILD)/eco_vt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(COMMON) $(FUNC_SDC) flow/clock_slew.tcl flow/clock_nets.tcl \
+	  flow/settings/eco.tcl
 # Second step: new cells and wires for what is left
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco $(BUILD)/route.spef
 	IN_DB=$(BUILD)/eco_vt.odb SPEF=$(BUILD)/route.spef OUT_DB=$@ SDC=$(FUNC_SDC) ECO_STEP=buffers \
+	  CLOCK_SLEW_JSON=$(BUILD)/clock_slew.json \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
-$(BUILD)/stamps/eco: $(BUILD)/eco_vt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(COMMON) $(FUNC_SDC) flow/eco.tcl flow/clock_nets.tcl \
-	  flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/eco.tcl \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+$(BUILD)/stamps/eco: $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json FORCE
+	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json $(COMMON) $(FUNC_SDC) flow/eco.tcl \
+	  flow/clock_nets.tcl flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl \
+	  flow/settings/eco.tcl ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 $(BUILD)/eco.spef: $(BUILD)/eco.odb flow/parasitics.tcl
 	IN_DB=$< OUT_SPEF=$@ \
 	  $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(BUILD)/logs/eco_parasitics.log

@@ -253,6 +253,16 @@ foreach inst [$block getInsts] {
   lappend sram_moves $input [$input getNet] $new_net
 }
 
+# Clock nets whose own wire gives a register, SRAM or clock-gate clock pin more slew at TT than
+# sign-off allows, listed by flow/clock_slew.tcl in a session of its own at TT
+set clock_splits {}
+if {$eco_step eq "buffers" && [info exists ::env(CLOCK_SLEW_JSON)] && $::env(CLOCK_SLEW_JSON) ne ""} {
+  package require json
+  set channel [open $::env(CLOCK_SLEW_JSON)]
+  set clock_splits [dict get [json::json2dict [read $channel]] splits]
+  close $channel
+}
+
 # What misses sign-off's bars
 set slew_pins {}
 foreach corner $eco_corners {
@@ -266,9 +276,11 @@ set repair_setup [expr {$setup_worst < $eco_setup_trigger_ps}]
 set repair_hold [expr {$hold_worst < $eco_hold_trigger_ps}]
 
 set metrics [list sram_clock_buffers_moved [expr {[llength $sram_moves] / 3}] \
-  slew_pins [dict size $slew_pins] repair_setup $repair_setup repair_hold $repair_hold]
+  slew_pins [dict size $slew_pins] repair_setup $repair_setup repair_hold $repair_hold \
+  clock_splits [llength $clock_splits]]
 
-if {![llength $sram_moves] && ![dict size $slew_pins] && !$repair_setup && !$repair_hold} {
+if {![llength $sram_moves] && ![dict size $slew_pins] && !$repair_setup && !$repair_hold
+    && ![llength $clock_splits]} {
   puts "eco: nothing left to repair (setup $setup_worst ps, hold $hold_worst ps, no slew or\
     capacitance violation, no SRAM clock buffer to move)"
   puts "eco: $::env(IN_DB) passes through unchanged"
@@ -325,6 +337,35 @@ est::set_parasitics_src placement
 foreach {input old_net new_net} $sram_moves {
   est::estimate_parasitic_net [sta::find_net [$old_net getName]]
   est::estimate_parasitic_net [sta::find_net [$new_net getName]]
+}
+
+# Each split puts a buffer of the driver's master in front of the far loads, halfway between the
+# driver and their centre. A new net that drives the tree's buffers or gates is a trunk, with the
+# trunk rule, and one that clocks only registers and SRAMs routes as a leaf.
+foreach split $clock_splits {
+  set loads [lmap name [dict get $split loads] {sta::find_pin $name}]
+  set inst [insert_buffer -buffer_cell [dict get $split master] -load_pins $loads \
+    -location [list [dict get $split x_um] [dict get $split y_um]] -buffer_name clock_slew \
+    -net_name clock_slew_net]
+  set db_inst [$block findInst [get_full_name $inst]]
+  set old_net [[[$db_inst findITerm A] getNet] getName]
+  set new_net [[$db_inst findITerm Y] getNet]
+  set drives_tree 0
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_tree 1
+    }
+  }
+  if {$drives_tree} {
+    $new_net setSigType CLOCK
+    assign_ndr -ndr $trunk_ndr_name -net [$new_net getName]
+  } else {
+    $new_net setSigType SIGNAL
+  }
+  est::estimate_parasitic_net [sta::find_net $old_net]
+  est::estimate_parasitic_net [sta::find_net [$new_net getName]]
+  puts "eco: [$db_inst getName] takes [llength $loads] loads of $old_net\
+    (TT slew [dict get $split worst_ps] ps) onto [$new_net getName]"
 }
 
 # A change may cost setup only down to the margin, or nothing where setup is already below it

@@ -70,3 +70,8 @@ set eco_vt_setup_reserve_ps 40
 # slack, in ps: at FF the RVT scan register's hold time is up to 6 ps above the LVT one's (SE), and its
 # clock-to-output about 6 ps longer
 set eco_vt_flop_hold_reserve_ps 10
+
+# Sign-off holds every clock pin to 60 ps of slew at TT. A net with a pin over the trigger gets a
+# buffer for its far loads (flow/clock_slew.tcl).
+set eco_clock_slew_limit_ps 60
+set eco_clock_slew_trigger_ps 55
