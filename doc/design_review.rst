@@ -107,15 +107,16 @@ column also names that run and whether its check passed.
      - ``make check-layout`` (reserved tracks in the routed database), ``make check-abstract``
        (straight M7 wires on every reserved track across the abstract). Both find all 1,371
        tracks clean in runs 09 and 11, the closest M7 shape 0.032 um from a reserved wire, which
-       closes the finding for the block. ``make check-layout`` fails in runs 09 and 11 on the
-       clock trunks only.
+       closes the finding for the block. The clock-trunk rule, which has its own check
+       (``make check-trunks``), fails in every routed run.
        ``make check-top-route`` (the top's routers on every reserved track across the abstract)
        routes 1,369 of them straight in runs 09 and 11 and moves two off their tracks for about
        3 um. The slot repair after the route (run record 17a) routes the signal that closes that
-       slot off M7 there, and the check passes in run 18 with all 1,371 straight. The trunk
-       stage of run record 17 cut the trunks' lower metal to 54 shapes on 15 nets but left
-       corner-to-corner breaks, so ``make check-layout`` still fails on the trunks in run 18
-       (1,036 shapes on 70 nets).
+       slot off M7 there, and the check passes in run 18 with all 1,371 straight. In run 21 it
+       moves track 668, between two clock nets, which the repair leaves alone, so the check
+       fails there (1,370 of 1,371 straight). The trunk stage of run record 17 cut the trunks'
+       lower metal to 54 shapes on 15 nets but left corner-to-corner breaks, so
+       ``make check-trunks`` still fails in run 21 (1,004 shapes on 65 of 113 nets).
    * - R14
      - The whole 3% IR limit given to the block leaves nothing for the chip grid above it.
      - serious if read at the cells

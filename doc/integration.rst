@@ -10,12 +10,11 @@ constraints. What is seen at its ports and registers, including the timing at ev
 specified in the MINV interface specification. The MINV specification describes the floorplan,
 clock tree and power grid behind these notes.
 
-Figures marked "(run 09)" come from the routed database of run 09, the first with the SLVT clock
-tree, and from its own checks and sign-off. A figure marked with an earlier run was not measured
-again in run 09. Run 11, release 1.1, rebuilt run 09's routed database byte for byte and changed
-only the threshold voltage of 61 cells in its ECO stage, three leaf clock buffers of
-``u_weight`` among them; figures marked "(run 11)" come from it. Its clock check read the same
-insertion and skew as run 09 at every corner; the other run 09 figures were not measured again.
+The delivered block is run 21's routed database (commit ``e7c5546``), built from RTL that
+repairs the configuration pull after a core reset. Figures marked "(run 21)" come from it and
+its own checks and sign-off. Figures marked with an earlier run were measured on that run's
+database and not again on run 21's. Runs 09 and 11 carried the RTL frozen before that repair,
+with an SLVT clock tree built by the same flow.
 
 
 Outline
@@ -477,8 +476,10 @@ gave the same. Since run 18 the flow's slot repair (``make slot_repair``, after 
 the same test on an abstract of the routed database and routes the block signal beside a moved
 track off M7 around the detour; in run 18 that was ``net12018`` beside track 1058, and the
 check on the final abstract passed with all 1,371 nets straight (2.6 minutes on 10 threads).
-A slot between two clock trunks would not be repaired, since trunks keep to M6 and M7: the
-check on the final abstract still judges every hand-off. ``make check-top-route-fault`` adds the shapes of
+A slot between two clock nets is not repaired, since trunks keep to M6 and M7, and the check
+on the final abstract still judges every hand-off. In runs 20 and 21 the router moved one track,
+668, whose neighbours on both sides are block M7 of ``clknet_1_0__leaf_core_clk_port`` and
+``lanes_clk``, so the check fails on that track (``signoff/pending``). ``make check-top-route-fault`` adds the shapes of
 ``tests/cases/top_route_blocked.txt`` to the abstract: an M7 wire on a track over part of the
 height and one over all of it, a wire 0.024 um beside a track, and a via on one. On run 09's
 abstract the checker found one violation on each of these four tracks (three shorts and one
@@ -500,19 +501,22 @@ clean, with the closest shape 0.032 um from a reserved wire (run 06).
 Open points for the top
 =======================
 
-* With quiet wires on the reserved M7 tracks the block meets timing (run 11, hold +4.0 ps at FF).
-  The switching case was last timed on run 05, where it missed by far more (Reserved M7 tracks),
-  and no attempt to reduce it has been run. The models assume quiet wires.
-* Hold at FF inside the block is met by 0.9 ps at ``reorder_write_mirror_data[237]`` to the
-  reorder SRAM ``u_reorder.u_ram0`` (run 11). Flat timing at the top may read it a few ps worse
-  than the block alone.
+* With quiet wires on the reserved M7 tracks the block meets timing (run 21: setup +4.2 ps at SS and
+  hold +1.6 ps at FF in ``func``). The
+  switching case misses by far more (Reserved M7 tracks, run 11), and the models assume quiet
+  wires.
+* Hold at FF inside the block is met by 5.0 ps at the reorder SRAM
+  ``u_reorder.u_ram1`` and by 5.1 ps between registers (run 21). Flat timing at the top may
+  read it a few ps worse than the block alone. Paths that start or end at an SRAM rest on the
+  macros' typical-only views and are estimates.
+* The block is not signed off, although the signoff command passes it (SIGNOFF PASS,
+  run 21). Two of its own checks stay open, the clock trunks
+  below M6 and one reserved-track wire that the top's router moves at track 668 (run 21); the
+  README and ``signoff/pending`` list each with its figure.
 * OpenROAD's default global router, FastRoute, counts far too little M7 capacity over the
   abstract and ended in congestion on the reserved-track nets of the test above. Its CUGR
   engine routes them, with gcells that are a multiple of the reserved track step (0.96 um),
   since at the kit's 0.57 um 70 of the reserved wires straddle a gcell edge and get their guides
   in the next column.
-* The block is signed off (SIGNOFF PASS, run 11). Two of its own checks stay open, the clock
-  trunks below M6 and two reserved-track wires that the top's router moves; the README and
-  ``signoff/pending`` list each with its figure.
 * The interpolation loses accuracy in windows across the DC null and the 5-tone nulls, and for
   delay spreads well above 50 ns. The specification gives the figures.

@@ -1106,7 +1106,12 @@ loads, is the most heavily loaded net on the path.
 At the tree stage, on placement parasitics, the same tree read 277.2 to 332.4 ps at SS (run 09).
 Routing took 19.7 ps (6%) off the latest arrival. The previous tree (LVT, ``ICGx1`` gates, no port
 buffer, 60 um clusters) read 372.7 ps routed at SS (run 07). Sign-off's clocks check reads the
-largest clock-pin slew at TT as 44.6 ps, against its 60 ps limit (run 09).
+largest clock-pin slew at TT as 44.6 ps, against its 60 ps limit (run 09). The tree of run 20
+left 74.8 ps on 12 register clock pins at the far ends of two nets, where the net's own wire sets
+the slew and no larger driver helps. The ECO stage therefore times the routed database at TT
+(``flow/clock_slew.tcl``) and puts a buffer in front of every clock pin of a register, SRAM or
+clock gate over 55 ps, halfway between the net's driver and those loads. In run 21 that gave
+49.1 ps.
 
 The SLVT tree counts toward the SLVT share (at most 35% of cells). ``make check-layout`` counts
 3,542 SLVT cells of 110,118 in the routed database (3.2%, run 09). After the tree stage the count

@@ -213,6 +213,24 @@ detailed router's own markers.
      - 0 (global routing, run 17)
      - 0 (router)
      - 15,579
+   * - 20 configuration-pull repair
+     - 6fdec4e, fresh clone, empty folder
+     - whole make signoff, 2 h 35 min: SIGNOFF FAIL on clock-pin slew at TT (27 passed)
+     - +16.4 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router)
+     - 15,497
+   * - 21 clock nets split for slew
+     - e7c5546 from the ECO stage, in run 20's folder
+     - ECO stage onward, GDS, views, own checks, whole sign-off run: SIGNOFF PASS (28 passed)
+     - +16.4 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0 (global routing, run 20)
+     - 0 (router)
+     - 15,500
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -248,3 +266,7 @@ stage. It cut the trunks' lower metal to 54 shapes on 15 nets and cleared the to
 test, but left seven corner-to-corner breaks that sign-off found, so the stage stays out of the
 chain (run record 17). Run record 17a routes the signal that closes the slot at track 1058 off
 M7 there; run 18 carries that stage in the chain from run 17's routed database.
+
+Run 20 built the RTL that repairs the configuration pull after a core reset, with the SRAM check
+derates, from a clean checkout (run record 20). It failed sign-off only on clock-pin slew at TT,
+on two nets whose own wires set it. Run 21 splits such nets in the ECO stage (run record 21).

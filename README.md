@@ -10,50 +10,46 @@ buffer).
 
 ![Routed layout of MINV](runs/minv_route.png)
 
-The picture is the GDS of run 18 (commit `6e80301`) after routing, upper metals only: M4 blue, M5 green, M6
-orange, M7 red, the M8 and M9 power straps grey and purple. The base store sits against the
-south edge and the reorder pairs in the east corners, where M7 clock trunks and the macros' M5
-straps are densest.
+The picture is the GDS of run 21 (commit `e7c5546`) after routing, upper metals only: M4 blue,
+M5 green, M6 orange, M7 red, the M8 and M9 power straps grey and purple. The base store sits
+against the south edge and the reorder pairs in the east corners, where M7 clock trunks and the
+macros' M5 straps are densest.
 
 ## RTL freeze
 
-The RTL is frozen at commit `5c06994`. Its first placement, at 52% utilization and 1.4:1, gives
+The RTL was frozen at commit `5c06994`. Its first placement, at 52% utilization and 1.4:1, gives
 an outline of 263.088 x 187.920 um, a die area of 49,439.5 um2 (run 05). Commit `53f7285`
-changed only the synthesis script, so that every register keeps its RTL name.
+changed only the synthesis script, so that every register keeps its RTL name. Commit `6fdec4e`
+changed two core-side handshake modules after the freeze, `minv_config_pull` (no pull for 32
+cycles after a core reset) and `minv_status` (the status-clear acknowledge runs on through a core
+reset), and added the SRAM check derates to both SDC files. Run 20 built the whole layout again
+from that commit on the frozen outline; the change was not made as an ECO patch on an older
+database.
 
 ## Release 1.1
 
-Version 1.1 is the design and flow of commit `7c4fef1`, built by run 11 (run record 11): one
-`make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of that commit
-with an empty build folder, 2 hours 24 minutes. The figures below are run 11's unless a row
-names another run. The signoff command's verdict is SIGNOFF PASS (28 checks passed), in `func`
-and `shift` at SS, TT and FF, and with `--release` on the same database SIGNOFF PASS (29 checks
-passed, the record check included). The design is not signed off: two of the project's own
-checks stay open (the clock trunks leave M6 and M7 in places, and the top-level routing test
-moves two of the 1,371 reserved-track wires), and the block misses timing when the top's wires on
-the reserved tracks switch (below). Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
+Version 1.1 is the design and flow of commit `7c4fef1`, built by run 11 (run record 11) in 2
+hours 24 minutes, SIGNOFF PASS with and without `--release`. It predates the configuration-pull
+repair and the SRAM check derates. Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
 3.6 ps.
 
-## The head: run 18
+## The head: runs 20 and 21
 
-The flow at the head adds two stages after the route. The slot repair (`make slot_repair`, run
-record 17a) is in the chain: it runs the top-level route test on an abstract of the routed
-database and routes a block signal that closes a slot around a moved reserved track off M7
-there. The trunk stage (`make route_trunks`, run record 17) routes clock trunks again on M6/M7
-group after group; it is not in the chain, because sign-off found seven corner-to-corner
-breaks beside its new wires in run 17. The ECO stage carries the two fixes of run record 16.
+Run 20 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of
+`6fdec4e` with an empty build folder, 2 hours 35 minutes. It ended in SIGNOFF FAIL on clock-pin
+slew at TT alone (74.8 ps against 60, on 12 pins of two nets whose own wires set it, run record
+20). Run 21 continued in the same folder at commit `e7c5546`, whose ECO stage splits such nets
+(run record 21): `make signoff` with the same arguments redid the ECO stage and everything after
+it, the own checks and the signoff command. It ended in SIGNOFF PASS (28 checks passed) in
+`func` and `shift` at SS, TT and FF, with every own check passing except the two listed in
+`signoff/pending`. `signoff run --release` on the same database, at the same commit, ended in
+SIGNOFF PASS (29 checks passed, the record check included). The figures below are run 21's unless a
+row names another run. The commits after `e7c5546` change documents only.
 
-Run 18 built the head in one build folder of a fresh clone, in three parts, each
-`make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`: through the route at `ba4747b`
-(its `route.odb` byte for byte run 11's), the trunk stage onward at `1ca2dee` (run 17, SIGNOFF
-FAIL on drc and routing), and the slot repair onward at `6e80301` (run 18), which ended in
-SIGNOFF PASS (28 checks passed) in `func` and `shift` at SS, TT and FF, with every own check
-passing except the clock-trunk rule of `make check-layout`. No single clean run of `6e80301`
-and no `--release` run of it were made. The figures below are run 18's (commit `6e80301`)
-unless a row names another run.
-Commit `905487b` moved the held-wire step of the two stages into one shared function;
-`make slot_repair` at that commit in run 18's folder wrote its database byte for byte again, so
-the chain's figures stand for it. The trunk stage was not run again at that commit.
+The slot repair (`make slot_repair`, run record 17a) is in the chain; in runs 20 and 21 the one
+track that the top-level route test moves lies between two clock nets, which the repair leaves
+alone, so it passed the database through. The trunk stage (`make route_trunks`, run record 17)
+stays in the tree outside the chain; it last ran at commit `1ca2dee` (run 17).
 
 ## Targets and results
 
@@ -62,10 +58,11 @@ power.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 18) | `signoff run` |
-| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed (record check included), run 11; not run on run 18 | `signoff run --release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 21); run 20 failed clocks | `signoff run` |
+| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 21) | `signoff run --release` |
 | One channel from idle (`channel_cycles`) | at most 12,000 cycles | 11,103 | sign-off `bench`, `test=workload` |
 | Channels back to back (`channel_period_cycles`) | about 10,780 (plan) | 10,782 | sign-off `bench`, `test=workload` |
+| Configuration pull, idle block / first after a core reset with an early beat | 26 to 36 / 56 to 66 cycles (interface specification) | 27 to 34 / 57 to 65 | sign-off `bench`, `test=reset_pull_write` |
 | Bench on RTL | all pass | 16 of 16 | sign-off `bench` |
 | Bench on the synthesized and final netlists | all pass from four starts | 24 of 24 | sign-off `gatesim` |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 17 | sign-off `mutants` |
@@ -73,54 +70,56 @@ power.
 | Registers paired with the RTL | all | all | sign-off `rtl` |
 | Equivalence, final netlist against synthesis | proved | pass | sign-off `equiv` |
 | Four-state simulation, control outputs known after reset | no X | pass | `scripts/fourstate.sh` |
-| Scan shift through all eight chains of the final netlist | all pass | pass (137, 2,057 x 6, 2,054 flops) | `make check-scan` |
+| Scan shift through all eight chains of the final netlist | all pass | pass (137, 2,058 x 6, 2,054 flops) | `make check-scan` |
 | Fixed-point error against double precision, tones where the scheme meets 40 dB | 40 dB | 75.9 dB worst (DEGREE 4) | `model/accuracy.py` |
-| Cells at synthesis | about 50,000 (estimate), size check 150,000 | 105,642 | sign-off `size` |
-| Placed cells after routing (no fill, decap or taps) | about 50,000 (estimate) | 110,118 | sign-off `placement` |
+| Cells at synthesis | about 50,000 (estimate), size check 150,000 | 105,836 | sign-off `size` |
+| Cells after routing (no fill, decap, taps or macros) | about 50,000 (estimate) | 108,931 | `make check-layout` |
 | Die outline | at most 49,440 um2 (fixed at RTL freeze) | 263.088 x 187.920 um, 49,439.5 um2 | sign-off `size` |
-| Utilization of the routed core (cells, taps, macros) | 50% to 70% (own band) | 55.1% | `make check-layout` |
-| Setup at SS, func and shift, extracted | no negative slack | +16.9 ps (run 18; run 11 +16.9) | sign-off `slack` |
-| Hold at SS / TT / FF, func and shift | no negative slack | +20.5 / +9.4 / +0.9 ps | sign-off `slack` |
+| Utilization of the routed core (cells, taps, macros) | 50% to 70% (own band) | 55.0% | `make check-layout` |
+| Setup at SS, func and shift, extracted | no negative slack | +16.4 ps at `u_reorder.u_ram3` (estimate); +19.0 ps between registers | sign-off `slack` |
+| Hold at SS / TT / FF, func and shift | no negative slack | +21.0 / +11.9 / +5.0 ps, FF at `u_reorder.u_ram1` (estimate); +5.1 ps at FF between registers | sign-off `slack` |
 | Slew and capacitance | Liberty's and the SDC's limits | met | sign-off `electrical` |
-| Clock slew | 60 ps | 44.6 ps | sign-off `clocks` |
-| core_clk skew at SS / TT / FF | at most 80 ps | 55.5 / 49.4 / 47.0 ps | `make check-clock` |
-| core_clk insertion delay at SS / TT / FF, SRAM clock pins included | at most 350 ps | 312.7 / 253.9 / 225.0 ps | `make check-clock` |
-| SLVT share | at most 35% of cells | 3.2% (3,539 cells) | `make check-layout` |
+| Clock-pin slew at TT | 60 ps | 49.1 ps (run 20: 74.8 ps) | sign-off `clocks` |
+| core_clk skew at SS / TT / FF | at most 80 ps | 62.2 / 55.7 / 53.0 ps | `make check-clock` |
+| core_clk insertion delay at SS / TT / FF, SRAM clock pins included | at most 350 ps | 298.0 / 244.6 / 219.2 ps | `make check-clock` |
+| SLVT share | at most 35% of cells | 2.7% (2,908 of 108,931 cells) | `make check-layout` |
 | Reserved M7 tracks empty in the routed database | no shape on or too close to one | 0 of 1,371 tracks | `make check-layout` |
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
-| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | 1,371 of 1,371 straight, no violation (run 18; run 11: 1,369) | `make check-top-route` |
-| Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: hold +4.0 ps at FF, setup +5.6 ps at SS (func) | `make check-coupling` |
-| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (runs 11 and 18; coupling 3,269.0 fF in run 18 against 3,280.4, clock nets 423.9 in both); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
+| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | missed: 1,370 of 1,371 straight, track 668 moved (runs 20 and 21; run 18: 1,371) | `make check-top-route` |
+| Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: setup +4.2 ps at SS (endpoint not read), hold +1.6 ps at FF at a register's scan input (func) | `make check-coupling` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (runs 11 and 18, not measured on run 21); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
-| Clock trunks on M6 and M7 only | no lower metal away from pins | 1,036 shapes on 70 of 113 trunk nets (run 18); 54 on 15 with the trunk stage (run 17, not adopted) | `make check-layout` |
-| One free site beside every cell with five or more signal pins | all | all 25,244 | `make check-layout` |
-| Detailed routing, the router's own count | no violation | 0 | route stage |
-| Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.44% (17.1 mV) / 1.72% (12.0 mV), estimate | sign-off `ir` |
-| Power at the workload, TT | none set | 85.0 mW (84.96), estimate | sign-off `power` |
+| Clock trunks on M6 and M7 only | no lower metal away from pins | missed: 1,004 shapes on 65 of 113 trunk nets, the longest 37.6 um on M5; 54 on 15 with the trunk stage (run 17, not adopted) | `make check-trunks` |
+| One free site beside every cell with five or more signal pins | all | all 25,640 | `make check-layout` |
+| Detailed routing, the router's own count | no violation | 0 | route and ECO stages |
+| Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.32% (16.3 mV) / 1.62% (11.4 mV), estimate | sign-off `ir` |
+| Power at the workload, TT | none set | 84.8 mW (84.77), estimate | sign-off `power` |
 | DRC, LVS and the routing check | clean | clean | sign-off `drc`, `lvs`, `routing` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification, the bit-exact reference model with its
-accuracy study, the whole RTL at full size (DEGREE 4, frozen), its self-checking bench against
-the model on RTL and on both netlists, mutants, coverage (in CI), the four-state simulation, the
-constraints for both modes, and the whole flow from synthesis to a routed, filled database with
-no router violation, its ECO stage, GDS, LVS and the hand-off views (`make views`). A clean
-`make signoff` takes 2 hours 24 minutes on 10 threads (run 11) and ends in SIGNOFF PASS; the
-slot repair adds about 5.5 minutes (run 18). Setup
-and hold in both modes at every corner, slew, clock slew, clock insertion and skew at every
-corner, the register pairing with the RTL, equivalence, crossings, structure, DRC, the routing
-check, the power grid, IR drop, exceptions, timing with a grounded wire on every reserved M7
-track (`make check-coupling`), the timing models against the block's own port timing, the
-abstract's reserved tracks, the top-level route test on every reserved track (since run 18, with
-the slot repair), the rule set against the kit (`make check-rules`, in CI) and the
-padding, reserved-track and SLVT rules pass.
+accuracy study, the whole RTL at full size (DEGREE 4) with the configuration-pull repair, its
+self-checking bench against the model on RTL and on both netlists (with the reset-during-pull
+test, which fails on the RTL before the repair), mutants, coverage (in CI), the four-state
+simulation, the constraints for both modes with the SRAM check derates, and the whole flow from
+synthesis to a routed, filled database with no router violation, its ECO stage, GDS, LVS and the
+hand-off views (`make views`). A clean `make signoff` took 2 hours 35 minutes on 10 threads (run
+20), and the ECO stage onward about 70 minutes (run 21). Setup and hold in both modes at every
+corner, slew, clock-pin slew, clock insertion and skew at every corner, the register pairing with
+the RTL, equivalence, crossings, structure, DRC, the routing check, the power grid, IR drop,
+exceptions, timing with a grounded wire on every reserved M7 track (`make check-coupling`), the
+timing models against the block's own port timing, the abstract's reserved tracks, the rule set
+against the kit (`make check-rules`, in CI) and the padding, reserved-track, SLVT and
+utilization rules (`make check-layout`) pass.
 
 Open, each own check listed in `signoff/pending` with its figure:
 
-- Clock trunks leave M6 and M7: the detailed router puts 1,036 lower-metal shapes on 70 of 113
-  trunk nets away from their pins (runs 09 to 11, the longest 6.6 um on M5), although global
-  routing keeps them on M6 and M7. Run record 11a finds that 978 of them lie under the net's
+- Clock trunks leave M6 and M7 (`make check-trunks`): the detailed router puts 1,004
+  lower-metal shapes on 65 of 113 trunk nets away from their pins in run 21 (the longest 37.6 um
+  on M5), 1,036 on 70 in runs 09 to 11 and 18, although global routing keeps them on M6 and M7.
+  One of the 65 is `clknet_leaf_54_u_weight.clk`, which counts as a trunk since the ECO stage's
+  slew split put a buffer on it, while it is still routed as a leaf. Run record 11a finds that 978 of them lie under the net's
   own M6 or M7 guide with an upper track free beside them: the detailed router counts leaving a
   guide at one unit a length, against 8 for a shape conflict, and offers no per-net layer
   limit; the M6 trunk rule, the straps and the reserved tracks explain few of them. Two
@@ -137,8 +136,8 @@ Open, each own check listed in `signoff/pending` with its figure:
   and routing on seven such breaks on M2 and M3. The stage stays outside the chain. The untried
   remedy: after each round, route each trunk named in a new marker of the router's checker
   again together with the neighbour named there, both as regular nets.
-- With the top's wires switching on the reserved tracks the block is not met: the switching
-  bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
+- With the top's wires switching on the reserved tracks the block is not met (not measured
+  on run 21's database): the switching bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
   -49.9 ps at FF (-136.0 and -115.2 ps in run 05). `make coupling-split` on the same database
   puts nearly all of it on the clock nets (423.9 of the 3,280.4 fF): with only the clock nets
   switching it reads -64.2 / -47.1 ps, with only the signals -21.3 / -6.1 ps, and even a
@@ -154,21 +153,18 @@ Open, each own check listed in `signoff/pending` with its figure:
   input port path, which no tree shares (run 16, run record 16). Run 16 missed setup at SS by
   5.9 ps with the top's wires quiet and was not adopted. The top must keep the reserved tracks
   over the block quiet or static.
-- The ECO stage cannot clear a slew failure that a net's own wire sets: run 16's router took
+- The ECO stage clears a clock pin's slew that its net's own wire sets by splitting the net
+  (run record 21), but a signal net's only by sizing its driver: run 16's router took
   `net13675` (114 loads) round the east reorder pair with three times run 11's wire, and no
-  size of its driver brought the far pins under 320 ps. The stage only sizes drivers for slew,
-  since the resizer's own repair, tried on an earlier routed database, put 83 buffers into 17
-  nets that missed by 1 ps and left setup 600 ps worse. Two
-  faults that this case showed are fixed: the stage no longer calls the router with nothing to
-  route, and a net whose wires the incremental global route dropped is routed again (run record
-  16).
-- Hold at FF is met by 0.9 ps, in both modes, at `reorder_write_mirror_data[232]` to the
-  reorder SRAM `u_reorder.u_ram0` (run 18). The ECO stage met it by threshold-voltage swaps of
-  61 cells (33 registers and 3 leaf clock buffers) with no new cell or wire. Its second step,
-  hold buffers for what the swaps leave, was tried once on run 10's database: 2 buffers left
-  11 router markers that the router did not clear (run record 11), so the stage cannot yet
-  repair a miss that no swap reaches. A top's flat timing can read hold inside a block a few ps
-  worse than the block alone; 0.9 ps leaves little for that (integration notes, Timing views).
+  size of its driver brought the far pins under 320 ps. The resizer's own repair, tried on an
+  earlier routed database, put 83 buffers into 17 nets that missed by 1 ps and left setup 600 ps
+  worse, so the stage does not use it.
+- Hold at FF is met by 5.0 ps at the reorder SRAM `u_reorder.u_ram1` (an estimate, since the
+  SRAM check now carries the typical-only derate) and by 5.1 ps between registers, in both
+  modes (run 21). The ECO stage met it by 65 threshold-voltage swaps and 22 hold buffers; the
+  slew split's later clock arrivals cost most of those buffers (2 in run 20). With a grounded
+  wire on every reserved track hold at FF is +1.6 ps. A top's flat timing can read hold inside
+  a block a few ps worse than the block alone (integration notes, Timing views).
 - The design is about twice the requirements' estimate of 50,000 cells (run records 01 and 02),
   because each scan flop costs about two cells here and the exact unit, Newton table and weight
   unit are each over their planned share. DEGREE 4 came nearest the estimate.
@@ -176,21 +172,30 @@ Open, each own check listed in `signoff/pending` with its figure:
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
-- The own checks' fault tests ran on run 18's database (`make test-faults`, 4 threads), as on
-  run 11's:
-  `check-scan-fault`, `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
-  `check-top-route-fault` pass, each seeing its bad input fail; `make test-checks` sees all 14
-  of its fault cases fail and itself fails on its clean case, which is run 18's database with
-  the trunk shapes above.
-- The slot repair handles a slot with a block signal beside it. A slot between two clock trunks
-  would stay, since trunks keep to M6 and M7, and its held-wire routing has the same blind
-  spot for corner-to-corner spacing as the trunk stage. The router's checker found no new
-  marker after the same repair of run 11's database (run record 17a), and run 18's sign-off
-  drc and routing passed.
+- `make test-checks` ran on run 20's final database (`tests/layout/run.sh`, 4 threads): all 13
+  fault cases and the clock-limit case fail as they must, a padding fault fails sign-off's
+  layout check while the trunk rule stands open (the same case with a `layout` row added to a
+  copy of `signoff/pending` fails, as it must), and the test itself fails on its clean case in
+  the trunk scope, the trunk shapes above. The other fault tests (`check-scan-fault`,
+  `check-abstract-cases`, `check-views-fault`, `check-coupling-fault`,
+  `check-top-route-fault`) last ran on run 18's database and passed; they were not run on
+  runs 20 or 21.
+- The top-level route test moves one of the 1,371 reserved-track wires in runs 20 and 21, at
+  track 668, where the block's M7 on both sides belongs to two clock nets
+  (`clknet_1_0__leaf_core_clk_port` and `lanes_clk`). The slot repair reroutes only signals,
+  since trunks keep to M6 and M7, so it passed the database through (run record 20). Its
+  held-wire routing also has the trunk stage's blind spot for corner-to-corner spacing; run 18's
+  sign-off drc and routing passed after its one repair.
+- No single clean `make signoff` of `e7c5546` was made: run 20 built `6fdec4e` from a clean
+  checkout, and run 21 redid the ECO stage onward at `e7c5546` in the same folder. The stages
+  before the ECO stage have the same inputs at both commits.
+- The status-clear half of the reset repair (the core's acknowledge runs on through a core
+  reset) rests on reasoning: the bench's sweep of a core reset across a status clear followed
+  by a second clear never provoked the repeated acknowledge on the RTL before the repair.
 
-The signoff command passes the block (SIGNOFF PASS, run 18 at `6e80301`, and run 11), but the
-design is not signed off: the clock-trunk rule of the own layout check stays open, and the
-switching bound is missed.
+The signoff command passes the block (SIGNOFF PASS, run 21 at `e7c5546`), but the design is
+not signed off: the clock-trunk rule and the top-level route test of the own checks stay open,
+and the switching bound is missed.
 
 ## Layout of the repository
 
@@ -237,10 +242,12 @@ The whole build and sign-off, which takes hours and runs outside CI:
 It builds synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO
 slot repair (`make slot_repair`: a block signal that closes a slot around a reserved track that
 the top-level route test moves is routed again off M7 there), the ECO stage (threshold-voltage
-swaps on the hold paths, then hold buffers for what is left), the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
+swaps on the hold paths, then clock nets split where a clock pin's slew at TT is over the limit
+(`flow/clock_slew.tcl`), then hold buffers for what is left), the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
 netlists, SPEF, SDC), then runs the project's own checks and `signoff run signoff/minv.toml`
-through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-layout`,
-`check-clock`, `check-scan`, `check-abstract`, `check-top-route` (the top's routers on every
+through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-layout`
+(reserved tracks, padding, SLVT share, utilization), `check-trunks` (the clock-trunk rule alone,
+so that its pending row excuses no other rule), `check-clock`, `check-scan`, `check-abstract`, `check-top-route` (the top's routers on every
 reserved M7 track across the abstract), `check-views` (each timing model against the block's
 own port timing), `check-coupling` (timing with a grounded wire on every reserved M7 track) and
 `scripts/fourstate.sh`; each has a fault test (`make test-checks`, `check-scan-fault`,
@@ -251,5 +258,5 @@ keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks o
 with block M7 line ends on both sides. Build output goes to `build/`.
 `THREADS` (8) pins the flow's threads, `SIGNOFF_JOBS` (8) the command's jobs, and
 `SIGNOFF_ARGS` passes options such as `--record` to it.
-`runs/signoff.csv` holds the main figures of run 18, written by
+`runs/signoff.csv` holds the main figures of run 21, written by
 `signoff run signoff/minv.toml --record`.
