@@ -44,7 +44,8 @@ it, the own checks and the signoff command. It ended in SIGNOFF PASS (28 checks 
 `func` and `shift` at SS, TT and FF, with every own check passing except the two listed in
 `signoff/pending`. `signoff run --release` on the same database, at the same commit, ended in
 SIGNOFF PASS (29 checks passed, the record check included). The figures below are run 21's unless a
-row names another run. The commits after `e7c5546` change documents only.
+row names another run. The commits after `e7c5546` change documents and the wording of the
+pending rows only.
 
 The slot repair (`make slot_repair`, run record 17a) is in the chain; in runs 20 and 21 the one
 track that the top-level route test moves lies between two clock nets, which the repair leaves
