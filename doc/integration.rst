@@ -503,8 +503,8 @@ Open points for the top
 
 * With quiet wires on the reserved M7 tracks the block meets timing (run 21: setup +4.2 ps at SS and
   hold +1.6 ps at FF in ``func``). The
-  switching case misses by far more (Reserved M7 tracks, run 11), and the models assume quiet
-  wires.
+  switching case misses, by setup -53.1 ps at SS and hold -50.6 ps at FF (run 21; Reserved M7
+  tracks gives run 11's split), and the models assume quiet wires.
 * Hold at FF inside the block is met by 5.0 ps at the reorder SRAM
   ``u_reorder.u_ram1`` and by 5.1 ps between registers (run 21). Flat timing at the top may
   read it a few ps worse than the block alone. Paths that start or end at an SRAM rest on the

@@ -85,5 +85,7 @@ checks, the record check included.
 The split made ``clknet_leaf_54_u_weight.clk`` drive a buffer, so the trunk rule now counts it,
 while it is still routed as a leaf, as the clock tree stage routes every net that clocks
 registers; it adds one net and two shapes to the open trunk count. The top-level route test
-reads as in run 20 (track 668). The switching bound and the fault tests of the other own checks
-were not run on this database.
+reads as in run 20 (track 668). On this database ``make test-faults`` passed every fault test
+but ``make test-checks``, which fails only on its clean case in the trunk scope, and
+``make coupling-study`` read the switching bound as setup -53.1 ps at SS and hold -50.6 ps at FF
+(2,933.2 fF of coupling).

@@ -88,7 +88,7 @@ power.
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
 | The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | missed: 1,370 of 1,371 straight, track 668 moved (runs 20 and 21; run 18: 1,371) | `make check-top-route` |
 | Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: setup +4.2 ps at SS (endpoint not read), hold +1.6 ps at FF at a register's scan input (func) | `make check-coupling` |
-| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -81.2 / -49.9 ps (runs 11 and 18, not measured on run 21); best attempt -53.5 / -43.3 ps (run 16, not adopted) | `make coupling-study`, `make coupling-split` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -53.1 / -50.6 ps (run 21, coupling 2,933.2 fF, clock trunks 389.1); -81.2 / -49.9 ps in runs 11 and 18 | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
 | Clock trunks on M6 and M7 only | no lower metal away from pins | missed: 1,004 shapes on 65 of 113 trunk nets, the longest 37.6 um on M5; 54 on 15 with the trunk stage (run 17, not adopted) | `make check-trunks` |
 | One free site beside every cell with five or more signal pins | all | all 25,640 | `make check-layout` |
@@ -137,8 +137,10 @@ Open, each own check listed in `signoff/pending` with its figure:
   and routing on seven such breaks on M2 and M3. The stage stays outside the chain. The untried
   remedy: after each round, route each trunk named in a new marker of the router's checker
   again together with the neighbour named there, both as regular nets.
-- With the top's wires switching on the reserved tracks the block is not met (not measured
-  on run 21's database): the switching bound of `make coupling-study` on run 11's database reads setup -81.2 ps at SS and hold
+- With the top's wires switching on the reserved tracks the block is not met: the switching
+  bound of `make coupling-study` on run 21's database reads setup -53.1 ps at SS and hold
+  -50.6 ps at FF (2,933.2 fF of coupling, 389.1 fF of it on the clock trunks). On run 11's
+  database it read setup -81.2 ps at SS and hold
   -49.9 ps at FF (-136.0 and -115.2 ps in run 05). `make coupling-split` on the same database
   puts nearly all of it on the clock nets (423.9 of the 3,280.4 fF): with only the clock nets
   switching it reads -64.2 / -47.1 ps, with only the signals -21.3 / -6.1 ps, and even a
@@ -173,14 +175,13 @@ Open, each own check listed in `signoff/pending` with its figure:
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
-- `make test-checks` ran on run 20's final database (`tests/layout/run.sh`, 4 threads): all 13
-  fault cases and the clock-limit case fail as they must, a padding fault fails sign-off's
-  layout check while the trunk rule stands open (the same case with a `layout` row added to a
-  copy of `signoff/pending` fails, as it must), and the test itself fails on its clean case in
-  the trunk scope, the trunk shapes above. The other fault tests (`check-scan-fault`,
-  `check-abstract-cases`, `check-views-fault`, `check-coupling-fault`,
-  `check-top-route-fault`) last ran on run 18's database and passed; they were not run on
-  runs 20 or 21.
+- `make test-faults` ran on run 21's database (4 threads): `check-scan-fault`,
+  `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
+  `check-top-route-fault` pass, each seeing its bad input fail. `make test-checks` sees all 13
+  layout fault cases and the clock-limit case fail as they must, and a padding fault fail
+  sign-off's layout check while the trunk rule stands open (the same case with a `layout` row
+  added to a copy of `signoff/pending` fails, as it must, run 20's database). It fails itself
+  on its clean case in the trunk scope, the trunk shapes above.
 - The top-level route test moves one of the 1,371 reserved-track wires in runs 20 and 21, at
   track 668, where the block's M7 on both sides belongs to two clock nets
   (`clknet_1_0__leaf_core_clk_port` and `lanes_clk`). The slot repair reroutes only signals,
