@@ -118,39 +118,22 @@ $(BUILD)/stamps/route_trunks: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/trunk_repair.sh flow/trunk_repair.py flow/routed_wires.py \
 	  flow/settings/trunks.tcl
 
-# Signal wires that close a slot around a reserved M7 track, routed again off M7 there
-# (flow/slot_repair.py). The top-level route test on an abstract of the database names the
-# tracks whose wire left its track; with none, the database passes through unchanged. The test's
-# failure is expected input, so its status is ignored, but the recipe stops unless the test
-# printed its summary line.
+# Block wires that close a slot around a reserved M7 track, routed again off M7 there, in
+# rounds until the top-level route test on an abstract of the database moves no track
+# (flow/slot_repair.sh, flow/slot_repair.py). With no track moved the database passes through
+# unchanged. The same stage runs again on the ECO's database, whose routing can close a slot.
+SLOT_REPAIR_FILES := flow/slot_repair.sh flow/slot_repair.py flow/routed_wires.py flow/abstract.tcl \
+  flow/top_route.tcl scripts/check_top_route.py flow/settings/place.tcl flow/settings/route.tcl
 SLOT_REPAIR := $(BUILD)/slot_repair
 slot_repair: $(BUILD)/slot_repair.odb
 $(BUILD)/slot_repair.odb: $(BUILD)/stamps/slot_repair
-	rm -rf $(SLOT_REPAIR)
-	mkdir -p $(SLOT_REPAIR)/views
-	IN_DB=$(BUILD)/route.odb OUT_DIR=$(SLOT_REPAIR)/views \
-	  $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/slot_repair_abstract.log
-	python3 scripts/check_top_route.py --lef $(SLOT_REPAIR)/views/minv.lef --rules $(RULES_DIR)/rules.json \
-	  --out $(SLOT_REPAIR)/top_route --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/slot_repair_top_route.log || true
-	grep -q '^check_top_route: .* nets on reserved tracks' $(BUILD)/logs/slot_repair_top_route.log
-	SLOT_STEP=plan IN_DB=$(BUILD)/route.odb TOP_ROUTE_DIR=$(SLOT_REPAIR)/top_route WORK_DIR=$(SLOT_REPAIR) \
-	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
-	  | tee $(BUILD)/logs/slot_repair_plan.log
-	if [ -f $(SLOT_REPAIR)/route.def ]; then \
-	  SLOT_STEP=route WORK_DIR=$(SLOT_REPAIR) \
-	    openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
-	    | tee $(BUILD)/logs/slot_repair_route.log; \
-	fi
-	SLOT_STEP=splice IN_DB=$(BUILD)/route.odb WORK_DIR=$(SLOT_REPAIR) OUT_DB=$@ \
-	  openroad -python -no_splash -exit -threads $(THREADS) flow/slot_repair.py 2>&1 \
-	  | tee $(BUILD)/logs/slot_repair_splice.log
-	rm -f $(SLOT_REPAIR)/route.def $(SLOT_REPAIR)/routed.odb
+	THREADS=$(THREADS) flow/slot_repair.sh $(BUILD)/route.odb $@ $(SLOT_REPAIR) $(BUILD)/logs/slot_repair \
+	  2>&1 | tee $(BUILD)/logs/slot_repair.log
 $(BUILD)/stamps/slot_repair: $(BUILD)/route.odb $(RULES_DIR)/rules.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) flow/abstract.tcl flow/top_route.tcl scripts/check_top_route.py \
-	  flow/slot_repair.py flow/routed_wires.py flow/settings/place.tcl flow/settings/route.tcl
+	@$(STAMP) $@ $(BUILD)/route.odb $(COMMON) $(SLOT_REPAIR_FILES)
 
 # Repair of the routed database on its own extraction, and the result's timing on a fresh one
-eco: $(BUILD)/eco.odb $(BUILD)/eco_timing.json
+eco: $(BUILD)/eco_slot_repair.odb $(BUILD)/eco_timing.json
 $(BUILD)/route.spef: $(BUILD)/slot_repair.odb flow/parasitics.tcl
 	IN_DB=$< OUT_SPEF=$@ \
 	  $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(BUILD)/logs/route_parasitics.log
@@ -181,27 +164,41 @@ $(BUILD)/clock_slew.json: $(BUILD)/stamps/clock_slew $(BUILD)/route.spef
 $(BUILD)/stamps/clock_slew: $(BUILD)/eco_vt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(COMMON) $(FUNC_SDC) flow/clock_slew.tcl flow/clock_nets.tcl \
 	  flow/settings/eco.tcl
+# Endpoints below the ECO's floor for hold at FF in the switching case of the reserved-track
+# study, timed on the routed database's extraction with a wire on every reserved track
+$(BUILD)/switching_hold.txt: $(BUILD)/stamps/switching_hold $(ROUTE_COUPLING)/quiet.spef
+	IN_DB=$(BUILD)/eco_vt.odb COUPLING_DIR=$(ROUTE_COUPLING) OUT_LIST=$@ SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/switching_hold.tcl 2>&1 | tee $(BUILD)/logs/switching_hold.log
+$(BUILD)/stamps/switching_hold: $(BUILD)/eco_vt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(COMMON) $(FUNC_SDC) flow/switching_hold.tcl flow/settings/eco.tcl
 # Second step: new cells and wires for what is left
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco $(BUILD)/route.spef
 	IN_DB=$(BUILD)/eco_vt.odb SPEF=$(BUILD)/route.spef OUT_DB=$@ SDC=$(FUNC_SDC) ECO_STEP=buffers \
-	  CLOCK_SLEW_JSON=$(BUILD)/clock_slew.json \
+	  CLOCK_SLEW_JSON=$(BUILD)/clock_slew.json SWITCHING_HOLD_LIST=$(BUILD)/switching_hold.txt \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
-$(BUILD)/stamps/eco: $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json FORCE
-	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json $(COMMON) $(FUNC_SDC) flow/eco.tcl \
+$(BUILD)/stamps/eco: $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json $(BUILD)/switching_hold.txt FORCE
+	@$(STAMP) $@ $(BUILD)/eco_vt.odb $(BUILD)/clock_slew.json $(BUILD)/switching_hold.txt $(COMMON) $(FUNC_SDC) flow/eco.tcl \
 	  flow/clock_nets.tcl flow/eco_figures.tcl flow/settings/place.tcl flow/settings/route.tcl \
 	  flow/settings/eco.tcl ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
-$(BUILD)/eco.spef: $(BUILD)/eco.odb flow/parasitics.tcl
+# The ECO's routing round the new cells, repaired where it closes a slot around a reserved track
+ECO_SLOT_REPAIR := $(BUILD)/eco_slot_repair
+$(BUILD)/eco_slot_repair.odb: $(BUILD)/stamps/eco_slot_repair
+	THREADS=$(THREADS) flow/slot_repair.sh $(BUILD)/eco.odb $@ $(ECO_SLOT_REPAIR) $(BUILD)/logs/eco_slot_repair \
+	  2>&1 | tee $(BUILD)/logs/eco_slot_repair.log
+$(BUILD)/stamps/eco_slot_repair: $(BUILD)/eco.odb $(RULES_DIR)/rules.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb $(COMMON) $(SLOT_REPAIR_FILES)
+$(BUILD)/eco.spef: $(BUILD)/eco_slot_repair.odb flow/parasitics.tcl
 	IN_DB=$< OUT_SPEF=$@ \
 	  $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(BUILD)/logs/eco_parasitics.log
 $(BUILD)/eco_timing.json: $(BUILD)/eco.spef $(FUNC_SDC) flow/eco_report.tcl flow/eco_figures.tcl \
   flow/settings/place.tcl flow/settings/eco.tcl
-	IN_DB=$(BUILD)/eco.odb SPEF=$< OUT_JSON=$@ SDC=$(FUNC_SDC) \
+	IN_DB=$(BUILD)/eco_slot_repair.odb SPEF=$< OUT_JSON=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(BUILD)/logs/eco_report.log
 
 # Final database, netlist, GDS and a picture
 final: $(BUILD)/final.gds $(BUILD)/final.png
 $(BUILD)/final.odb: $(BUILD)/stamps/final
-	IN_DB=$(BUILD)/eco.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
+	IN_DB=$(BUILD)/eco_slot_repair.odb OUT_DB=$@ SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(BUILD)/final.def \
@@ -209,8 +206,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/final.png: $(BUILD)/final.gds flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=1400 -rd out=$@
-$(BUILD)/stamps/final: $(BUILD)/eco.odb $(BUILD)/eco_timing.json FORCE
-	@$(STAMP) $@ $(BUILD)/eco.odb $(COMMON) $(FUNC_SDC) flow/final.tcl flow/check_design.tcl
+$(BUILD)/stamps/final: $(BUILD)/eco_slot_repair.odb $(BUILD)/eco_timing.json FORCE
+	@$(STAMP) $@ $(BUILD)/eco_slot_repair.odb $(COMMON) $(FUNC_SDC) flow/final.tcl flow/check_design.tcl
 
 # Own checks
 check-floorplan: $(BUILD)/place.odb

@@ -263,6 +263,25 @@ if {$eco_step eq "buffers" && [info exists ::env(CLOCK_SLEW_JSON)] && $::env(CLO
   close $channel
 }
 
+# Endpoints whose hold at FF in the switching case of the reserved-track study lies below the
+# floor, with the delay that each needs (flow/switching_hold.tcl on this step's input), and
+# their hold slack on the routed extraction before any change here
+set switching_ends {}
+if {$eco_step eq "buffers" && [info exists ::env(SWITCHING_HOLD_LIST)] && $::env(SWITCHING_HOLD_LIST) ne ""} {
+  set channel [open $::env(SWITCHING_HOLD_LIST)]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(-?[0-9.]+) (\S+)$} $line -> needed name]} {
+      error "eco: line of $::env(SWITCHING_HOLD_LIST) not understood: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: switching-case endpoint $name not found"
+    }
+    lappend switching_ends $name $needed [get_property $pin slack_min]
+  }
+  close $channel
+}
+
 # What misses sign-off's bars
 set slew_pins {}
 foreach corner $eco_corners {
@@ -277,10 +296,10 @@ set repair_hold [expr {$hold_worst < $eco_hold_trigger_ps}]
 
 set metrics [list sram_clock_buffers_moved [expr {[llength $sram_moves] / 3}] \
   slew_pins [dict size $slew_pins] repair_setup $repair_setup repair_hold $repair_hold \
-  clock_splits [llength $clock_splits]]
+  clock_splits [llength $clock_splits] switching_endpoints [expr {[llength $switching_ends] / 3}]]
 
 if {![llength $sram_moves] && ![dict size $slew_pins] && !$repair_setup && !$repair_hold
-    && ![llength $clock_splits]} {
+    && ![llength $clock_splits] && ![llength $switching_ends]} {
   puts "eco: nothing left to repair (setup $setup_worst ps, hold $hold_worst ps, no slew or\
     capacitance violation, no SRAM clock buffer to move)"
   puts "eco: $::env(IN_DB) passes through unchanged"
@@ -535,21 +554,21 @@ if {$repair_hold} {
     lappend shortfalls [lrange [[$end path] pins] 0 end-1]
   }
 }
-set leftovers {}
-set delay_cells 0
-foreach path_pins [lrange $shortfalls 0 [expr {$eco_delay_endpoints - 1}]] {
+# One delay cell for the endpoint of a path, to bring its hold slack to margin: "met" where it
+# already stands there, "added" or "left" otherwise
+proc delay_cell {path_pins margin} {
+  global eco_setup_margin_ps eco_delay_cells
   set end [lindex $path_pins 0]
   set end_name [get_full_name $end]
   if {[$end is_top_level_port]} {
     puts "eco: port $end_name is below the hold margin"
-    lappend leftovers $end_name
-    continue
+    return left
   }
   set hold [get_property $end slack_min]
-  if {$hold >= $eco_hold_margin_ps} {
-    continue
+  if {$hold >= $margin} {
+    return met
   }
-  set needed [expr {$eco_hold_margin_ps - $hold}]
+  set needed [expr {$margin - $hold}]
 
   set target ""
   set most_setup $eco_setup_margin_ps
@@ -569,8 +588,7 @@ foreach path_pins [lrange $shortfalls 0 [expr {$eco_delay_endpoints - 1}]] {
   }
   if {$target eq ""} {
     puts "eco: $end_name hold [format %.1f $hold] ps, no pin on its path has setup slack for a delay"
-    lappend leftovers $end_name
-    continue
+    return left
   }
 
   set setup_floor [setup_floor]
@@ -588,20 +606,54 @@ foreach path_pins [lrange $shortfalls 0 [expr {$eco_delay_endpoints - 1}]] {
     }
     set choice $cell
     set best_hold $cell_hold
-    if {$cell_hold >= $eco_hold_margin_ps} {
+    if {$cell_hold >= $margin} {
       break
     }
   }
   if {$choice eq ""} {
     remove_buffers $inst
     puts "eco: $end_name hold [format %.1f $hold] ps, no delay cell at [get_full_name $target] keeps setup"
-    lappend leftovers $end_name
-    continue
+    return left
   }
   replace_cell $inst $choice
   puts "eco: $end_name hold [format %.1f $hold] -> [format %.1f $best_hold] ps with $choice at [get_full_name $target]"
-  incr delay_cells
+  return added
 }
+
+set leftovers {}
+set delay_cells 0
+foreach path_pins [lrange $shortfalls 0 [expr {$eco_delay_endpoints - 1}]] {
+  switch [delay_cell $path_pins $eco_hold_margin_ps] {
+    left {lappend leftovers [get_full_name [lindex $path_pins 0]]}
+    added {incr delay_cells}
+  }
+}
+# Each endpoint below the switching-case floor gets a delay cell that raises its hold slack on
+# the routed extraction by the shortfall that the study found. The delay lies on the data path,
+# which the study leaves as it is on the early side, so the switching case gains the same.
+set switching_cells 0
+set switching_left 0
+foreach {name needed hold_before} $switching_ends {
+  set margin [expr {$hold_before + $needed}]
+  # Pins are copied out of the path at once, as above
+  set path_pins {}
+  foreach end [find_timing_paths -to [sta::find_pin $name] -path_delay min -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set path_pins [lrange [[$end path] pins] 0 end-1]
+  }
+  if {![llength $path_pins]} {
+    error "eco: no hold path to $name"
+  }
+  puts [format "eco: %s is %.1f ps below the switching-case floor, hold %.1f ps to reach %.1f ps" \
+    $name $needed $hold_before $margin]
+  switch [delay_cell $path_pins $margin] {
+    left {incr switching_left}
+    added {incr switching_cells}
+    met {puts [format "eco: %s hold %.1f ps after the repair above" $name [get_property [sta::find_pin $name] slack_min]]}
+  }
+}
+lappend metrics switching_delay_cells $switching_cells switching_left $switching_left
+
 if {[llength $shortfalls] > $eco_delay_endpoints} {
   puts "eco: [expr {[llength $shortfalls] - $eco_delay_endpoints}] more endpoints below the hold margin left as they are"
 }

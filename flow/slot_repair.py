@@ -1,13 +1,15 @@
-# Signal wires beside a reserved M7 track routed again off M7 where the top's wire detoured
+# Block wires beside a reserved M7 track routed again off M7 where the top's wire detoured,
+# whichever nets they belong to
 #
-# Three steps, each a session of its own (SLOT_STEP):
+# Three steps, each a session of its own (SLOT_STEP), run in rounds by flow/slot_repair.sh:
 #   plan    reads the top-level route test's routed DEF (TOP_ROUTE_DIR) for the tracks whose
 #           wire left its track and the y range of each detour, and the routed database for the
-#           signal nets with M7 on a track next to a moved one in that range; writes the plan
-#           and the database as DEF
+#           nets with M7 on a track next to a moved one in that range, signals and clock nets
+#           alike; writes the plan and the database as DEF
 #   route   reads the DEF, makes every other routed net special with its shapes as special
 #           wires, bars M7 in a window around each slot, and routes the chosen nets on their
-#           guides
+#           guides: a signal may pass under the window on M5 and M6, a clock net, which the
+#           trunk rule keeps to M6 and M7, gets M6 and M7 guides round the window instead
 #   splice  copies the new wires into the routed database, checks that every other wire is
 #           unchanged, and writes it
 
@@ -41,6 +43,9 @@ BAR_HALF_WIDTH_UM = 1.0
 # Guides of the rerouted nets on M7 inside a window are copied to these layers, so that the
 # router has a path around the barred M7 within its guides
 DETOUR_LAYERS = ["M5", "M6"]
+# A clock net crosses the window on M6 and runs past it on M7 tracks outside it: its guides get
+# M6 and M7 boxes over the window grown by this much in x and by the y margin in y
+CLOCK_GUIDE_REACH_UM = 1.2
 
 
 def moved_tracks(top_route_dir, dbu):
@@ -86,10 +91,14 @@ def is_clock(net):
 
 
 def wire_figures(wire, dbu):
-    layers = sorted({item[1].getName() for item in wire_items(wire) if item[0] == "rect"})
-    m7 = sum(max(item[4] - item[2], item[5] - item[3]) for item in wire_items(wire)
-             if item[0] == "rect" and item[1].getName() == reserved["layer"])
-    return {"length_um": wire.getLength() / dbu, "layers": layers, "m7_um": m7 / dbu}
+    lengths = {}
+    for item in wire_items(wire):
+        if item[0] == "rect":
+            name = item[1].getName()
+            lengths[name] = lengths.get(name, 0) + max(item[4] - item[2], item[5] - item[3])
+    return {"length_um": wire.getLength() / dbu, "layers": sorted(lengths),
+            "m7_um": lengths.get(reserved["layer"], 0) / dbu,
+            "layer_um": {name: round(value / dbu, 3) for name, value in sorted(lengths.items())}}
 
 
 def plan():
@@ -117,18 +126,33 @@ def plan():
     nets = {}
     for index, x, y0, y1 in moved:
         flanking = {}
+        beside_um = {}
         for side in (-pitch, pitch):
             for net, shape_y0, shape_y1 in beside[x + side]:
                 if shape_y1 >= y0 - reach and shape_y0 <= y1 + reach:
                     flanking.setdefault(net.getName(), net)
+                    beside_um[net.getName()] = beside_um.get(net.getName(), 0) + shape_y1 - shape_y0
         signals = sorted(name for name, net in flanking.items() if not is_clock(net))
         clocks = sorted(name for name, net in flanking.items() if is_clock(net))
-        window = [x - half_width, y0 - margin, x + half_width, y1 + margin] if signals else None
+        # Every flanking signal is routed again, since it may pass under the window. With only clock
+        # nets beside the track, one of them is: the one with the least M7 beside it, so that the
+        # pair of wires that closes the slot is broken with the least clock wiring moved. Two
+        # clock nets routed again together at track 668 of run 21 closed the next slot west with
+        # the same pair of wires (run record 22).
+        if signals:
+            chosen = signals
+        elif clocks:
+            chosen = [min(clocks, key=lambda name: (beside_um[name], name))]
+        else:
+            chosen = []
+        window = [x - half_width, y0 - margin, x + half_width, y1 + margin] if chosen else None
         print(f"slot_repair: track {index} (x {x / dbu:.3f} um), detour y {y0 / dbu:.3f} to {y1 / dbu:.3f} um: "
-              f"signals {' '.join(signals) or 'none'}, clock nets left as they are {' '.join(clocks) or 'none'}")
+              f"signals {' '.join(signals) or 'none'}, clock nets {' '.join(clocks) or 'none'} "
+              f"(M7 beside it, um: {' '.join(f'{name} {beside_um[name] / dbu:.3f}' for name in sorted(flanking)) or 'none'}); "
+              f"routed again: {' '.join(chosen) or 'none'}")
         tracks.append({"index": index, "x": x, "detour": [y0, y1], "signals": signals, "clocks": clocks,
-                       "window": window})
-        for name in signals:
+                       "chosen": chosen, "window": window})
+        for name in chosen:
             nets[name] = flanking[name]
 
     targets = {}
@@ -140,7 +164,7 @@ def plan():
                   for guide in net.getGuides()]
         if not guides:
             sys.exit(f"slot_repair: {name} has no guides")
-        targets[name] = {"guides": guides, "before": wire_figures(net.getWire(), dbu)}
+        targets[name] = {"guides": guides, "clock": is_clock(net), "before": wire_figures(net.getWire(), dbu)}
     (WORK / "plan.json").write_text(json.dumps({"tracks": tracks, "targets": targets}, indent=1))
     if targets:
         odb.write_def(block, str(WORK / "route.def"))
@@ -150,13 +174,22 @@ def overlaps(box, window):
     return box[0] < window[2] and box[2] > window[0] and box[1] < window[3] and box[3] > window[1]
 
 
+def barred_windows(plan_data):
+    """This round's windows and those of the rounds before it (PRIOR_PLANS), which stay barred
+    so that a net routed again cannot return to a slot that an earlier round opened."""
+    windows = [track["window"] for track in plan_data["tracks"] if track["window"]]
+    for path in os.environ.get("PRIOR_PLANS", "").split():
+        windows += [track["window"] for track in json.loads(Path(path).read_text())["tracks"] if track["window"]]
+    return windows
+
+
 def route():
     from openroad import Design, Tech
     plan_data = json.loads((WORK / "plan.json").read_text())
     members = set(plan_data["targets"])
     if not members:
         sys.exit("slot_repair: the plan names no net to route")
-    windows = [track["window"] for track in plan_data["tracks"] if track["window"]]
+    windows = barred_windows(plan_data)
     # The Tech object must outlive the Design, or the first Tcl command crashes
     tech_object = Tech()
     design = Design(tech_object)
@@ -175,17 +208,40 @@ def route():
     # Every other routed net becomes special wires of the same boxes, so that the router holds it
     held = hold_as_special(block, members)
 
-    # The chosen nets lose their wires and get back their global routing guides, with those
-    # on M7 across a window also on the layers below
+    # The chosen nets lose their wires and get back their global routing guides. A signal's
+    # guides on M7 across a window are copied to the layers below. A clock net gets M6 and M7
+    # guides over each window that its guides cross, grown so that it can pass the window on M7
+    # tracks beside it.
     copied = 0
+    dbu = block.getDbUnitsPerMicron()
+    reach = round(CLOCK_GUIDE_REACH_UM * dbu)
+    y_margin = round(BAR_MARGIN_UM * dbu)
+    upper_name = reserved["layer"]
+    lower_name = tech.findRoutingLayer(tech.findLayer(upper_name).getRoutingLevel() - 1).getName()
     for name in sorted(members):
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         for guide in list(net.getGuides()):
             odb.dbGuide_destroy(guide)
-        guides = list(plan_data["targets"][name]["guides"])
-        for layer, via_layer, box, congested, to_term, jumper in plan_data["targets"][name]["guides"]:
+        target = plan_data["targets"][name]
+        guides = list(target["guides"])
+        if target["clock"]:
+            for window in windows:
+                if not any(overlaps(box, window) for _, _, box, _, _, _ in target["guides"]):
+                    continue
+                grown = [window[0] - reach, window[1] - y_margin, window[2] + reach, window[3] + y_margin]
+                guides += [(upper_name, upper_name, grown, False, False, False),
+                           (lower_name, lower_name, grown, False, False, False),
+                           (lower_name, upper_name, grown, False, False, False)]
+                copied += 3
+            for layer, via_layer, box, congested, to_term, jumper in guides:
+                guide = odb.dbGuide_create(net, tech.findLayer(layer), tech.findLayer(via_layer or layer),
+                                           odb.Rect(*box), congested)
+                guide.setIsConnectedToTerm(to_term)
+                guide.setIsJumper(jumper)
+            continue
+        for layer, via_layer, box, congested, to_term, jumper in target["guides"]:
             if layer == reserved["layer"] and via_layer == layer and any(overlaps(box, window) for window in windows):
                 # Each copy is a wire guide and a via guide to the layer above
                 for lower in DETOUR_LAYERS:
@@ -203,7 +259,7 @@ def route():
     for window in windows:
         odb.dbObstruction_create(block, tech.findLayer(reserved["layer"]), *window)
     print(f"slot_repair: {len(members)} nets to route, {held} nets held as special wires, {copied} guides "
-          f"added below M7, {len(windows)} {reserved['layer']} obstructions")
+          f"added, {len(windows)} {reserved['layer']} obstructions")
 
     tcl("set_routing_layers -signal $signal_layers")
     tcl(f"detailed_route -droute_end_iter {route_settings['detail_route_iterations']} "
@@ -232,7 +288,7 @@ def splice():
 
     before = {net.getName(): raw_wire(net.getWire()) for net in block.getNets()
               if net.getWire() is not None and net.getName() not in members}
-    windows = [track["window"] for track in plan_data["tracks"] if track["window"]]
+    windows = barred_windows(plan_data)
     routed = read_db(WORK / "routed.odb")
     routed_block = routed.getChip().getBlock()
     figures = {}
@@ -252,9 +308,11 @@ def splice():
             sys.exit(f"slot_repair: {name} keeps {len(inside)} {reserved['layer']} shapes in a barred window")
         old, new = plan_data["targets"][name]["before"], wire_figures(net.getWire(), dbu)
         figures[name] = {"before": old, "after": new}
-        print(f"slot_repair: {name}: {old['length_um']:.2f} -> {new['length_um']:.2f} um of wire, "
-              f"{old['m7_um']:.2f} -> {new['m7_um']:.2f} um on {reserved['layer']}, layers "
-              f"{' '.join(old['layers'])} -> {' '.join(new['layers'])}")
+        print(f"slot_repair: {name}{' (clock)' if plan_data['targets'][name]['clock'] else ''}: "
+              f"{old['length_um']:.2f} -> {new['length_um']:.2f} um of wire, "
+              f"{old['m7_um']:.2f} -> {new['m7_um']:.2f} um on {reserved['layer']}, by layer (um) "
+              f"{' '.join(f'{k} {v}' for k, v in old.get('layer_um', {}).items())} -> "
+              f"{' '.join(f'{k} {v}' for k, v in new['layer_um'].items())}")
     routed.destroy(routed)
 
     # Every other net's wire stays as it was, opcode for opcode

@@ -71,6 +71,13 @@ set eco_vt_setup_reserve_ps 40
 # clock-to-output about 6 ps longer
 set eco_vt_flop_hold_reserve_ps 10
 
+# Hold at FF in the switching case of the reserved-track study (make coupling-study: every block
+# net with twice its coupling to the top's wires late and none early) is a listed miss at -49.9
+# ps, its best figure. The buffers step lifts every endpoint below this floor to it, in ps
+# (flow/switching_hold.tcl), so that a new layout does not leave it worse; the 5 ps between
+# them cover the routing round the new cells, which the study sees only on the final database.
+set eco_switching_hold_floor_ps -45
+
 # Sign-off holds every clock pin to 60 ps of slew at TT. A net with a pin over the trigger gets a
 # buffer for its far loads (flow/clock_slew.tcl).
 set eco_clock_slew_limit_ps 60
