@@ -112,11 +112,13 @@ column also names that run and whether its check passed.
        ``make check-top-route`` (the top's routers on every reserved track across the abstract)
        routes 1,369 of them straight in runs 09 and 11 and moves two off their tracks for about
        3 um. The slot repair after the route (run record 17a) routes the signal that closes that
-       slot off M7 there, and the check passes in run 18 with all 1,371 straight. In run 21 it
-       moves track 668, between two clock nets, which the repair leaves alone, so the check
-       fails there (1,370 of 1,371 straight). The trunk stage of run record 17 cut the trunks'
-       lower metal to 54 shapes on 15 nets but left corner-to-corner breaks, so
-       ``make check-trunks`` still fails in run 21 (1,004 shapes on 65 of 113 nets).
+       slot off M7 there, and the check passes in run 18 with all 1,371 straight. Since run 22
+       it also routes a clock net that closes a slot, on M6 and M7, in rounds, and runs again
+       after the ECO stage (run record 22): it opens track 668, which two clock nets closed in
+       runs 20 and 21, and the check passes in run 23 with all 1,371 straight. The trunk stage
+       of run record 17 cut the trunks' lower metal to 54 shapes on 15 nets but left
+       corner-to-corner breaks, so ``make check-trunks`` still fails in run 23 (1,007 shapes
+       on 66 of 113 nets).
    * - R14
      - The whole 3% IR limit given to the block leaves nothing for the chip grid above it.
      - serious if read at the cells
@@ -164,7 +166,10 @@ column also names that run and whether its check passed.
        at SS and hold -49.9 ps at FF on run 11's database (run record 11). ``make coupling-split``
        on that database puts nearly all of it on the clock nets (run record 14). Three attempts
        missed (run records 13, 14 and 16); the best, a tree rooted at the core's centre, read
-       -53.5 ps setup at SS and -43.3 ps hold at FF in run 16, which was not adopted.
+       -53.5 ps setup at SS and -43.3 ps hold at FF in run 16, which was not adopted. Since run
+       22 the ECO stage lifts every endpoint below -45 ps of hold at FF in the switching case on
+       the routed database; run 23 reads setup -53.1 ps at SS and hold
+       -45.4 ps at FF (run record 22).
    * - S3
      - Asynchronous reset assertion changes ``gram_ready``, ``inv_valid`` and ``csr_ack`` inside
        the neighbours' setup window.

@@ -10,10 +10,10 @@ constraints. What is seen at its ports and registers, including the timing at ev
 specified in the MINV interface specification. The MINV specification describes the floorplan,
 clock tree and power grid behind these notes.
 
-The delivered block is run 21's routed database (commit ``e7c5546``), built from RTL that
-repairs the configuration pull after a core reset. Figures marked "(run 21)" come from it and
+The delivered block is run 23's routed database (commit ``4c51d86``), built from RTL that
+repairs the configuration pull after a core reset. Figures marked "(run 23)" come from it and
 its own checks and sign-off. Figures marked with an earlier run were measured on that run's
-database and not again on run 21's. Runs 09 and 11 carried the RTL frozen before that repair,
+database and not again on run 23's. Runs 09 and 11 carried the RTL frozen before that repair,
 with an SLVT clock tree built by the same flow.
 
 
@@ -300,6 +300,13 @@ of the bound, through the M7 trunk segments beside reserved tracks. The bound is
 hold: it slows the capture clock's whole path, common part included, and the timer credits no
 clock reconvergence pessimism for slew, while port paths have no common clock path at all.
 
+Since run 22 the ECO stage times hold at FF in the switching case on the routed database
+(``flow/switching_hold.tcl``, with the routed extraction and wires on the reserved tracks) and
+gives every endpoint below -45 ps the delay that it lacks, by a delay cell where its hold repair
+has not already done so. The floor lies 5 ps inside run 11's figure of -49.9 ps. On run 23's
+database the bound reads setup -53.1 ps at SS and hold -45.4 ps at FF (run 21: -53.1 and -50.6
+ps).
+
 In run 05, quiet wires cost 7.6 ps of setup at SS, while the switching bound cost 121 ps; in run
 11, 8.4 ps and 92.9 ps. The
 timing models are written from the quiet case, so they carry the load of grounded wires on the
@@ -473,13 +480,15 @@ nor did its checker on the straight wires (5.9 minutes for both sessions on four
 router moved tracks 1058 and 1059 onto their neighbours for 3.2 and 3.5 um beside line ends of
 block M7 wires on the free tracks on both sides (block y 70.7 to 73.6 um), and run 11's abstract
 gave the same. Since run 18 the flow's slot repair (``make slot_repair``, after the route) runs
-the same test on an abstract of the routed database and routes the block signal beside a moved
-track off M7 around the detour; in run 18 that was ``net12018`` beside track 1058, and the
-check on the final abstract passed with all 1,371 nets straight (2.6 minutes on 10 threads).
-A slot between two clock nets is not repaired, since trunks keep to M6 and M7, and the check
-on the final abstract still judges every hand-off. In runs 20 and 21 the router moved one track,
-668, whose neighbours on both sides are block M7 of ``clknet_1_0__leaf_core_clk_port`` and
-``lanes_clk``, so the check fails on that track (``signoff/pending``). ``make check-top-route-fault`` adds the shapes of
+the same test on an abstract of the routed database and routes the block nets beside a moved
+track again, off M7 around the detour: every signal there, which may pass under the window on M5
+and M6, or, where only clock nets flank the track, the one with the least M7 beside it, round the
+window on M6 and M7 so that it keeps to the trunk layers. It repeats the test and the repair until
+no track moves, and runs again on the ECO stage's database (run record 22). In run 18 it rerouted
+``net12018`` beside track 1058. In run 23 it rerouted ``lanes_clk`` beside track 668, where that
+net and ``clknet_1_0__leaf_core_clk_port`` had faced each other on the free track east of it, and
+the check on the final abstract passed with all 1,371 nets straight (2.5 minutes
+on 10 threads). ``make check-top-route-fault`` adds the shapes of
 ``tests/cases/top_route_blocked.txt`` to the abstract: an M7 wire on a track over part of the
 height and one over all of it, a wire 0.024 um beside a track, and a via on one. On run 09's
 abstract the checker found one violation on each of these four tracks (three shorts and one
@@ -501,18 +510,19 @@ clean, with the closest shape 0.032 um from a reserved wire (run 06).
 Open points for the top
 =======================
 
-* With quiet wires on the reserved M7 tracks the block meets timing (run 21: setup +4.2 ps at SS and
-  hold +1.6 ps at FF in ``func``). The
-  switching case misses, by setup -53.1 ps at SS and hold -50.6 ps at FF (run 21; Reserved M7
-  tracks gives run 11's split), and the models assume quiet wires.
-* Hold at FF inside the block is met by 5.0 ps at the reorder SRAM
-  ``u_reorder.u_ram1`` and by 5.1 ps between registers (run 21). Flat timing at the top may
-  read it a few ps worse than the block alone. Paths that start or end at an SRAM rest on the
-  macros' typical-only views and are estimates.
-* The block is not signed off, although the signoff command passes it (SIGNOFF PASS,
-  run 21). Two of its own checks stay open, the clock trunks
-  below M6 and one reserved-track wire that the top's router moves at track 668 (run 21); the
-  README and ``signoff/pending`` list each with its figure.
+* With quiet wires on the reserved M7 tracks the block meets timing (run 23: setup +5.3 ps at SS
+  and hold +2.7 ps at FF in ``func``). The switching case misses, by setup -53.1 ps at SS and
+  hold -45.4 ps at FF (run 23; Reserved M7 tracks gives run 11's split), and the models assume
+  quiet wires.
+* Hold at FF inside the block is met by 5.0 ps at the reorder SRAM ``u_reorder.u_ram1`` (an
+  estimate, since the SRAM check carries the typical-only derate) and by 5.1 ps between
+  registers, in both modes (run 23). Flat timing at the top may read it a few ps worse than the
+  block alone. Paths that start or end at an SRAM rest on the macros' typical-only views and are
+  estimates.
+* The block is not signed off, although the signoff command passes it (SIGNOFF PASS, run 23).
+  One of its own checks stays open, the clock trunks below M6 (run 23); the README and
+  ``signoff/pending`` give its figure. The top's routers route all 1,371 reserved tracks
+  straight across the abstract (run 23).
 * OpenROAD's default global router, FastRoute, counts far too little M7 capacity over the
   abstract and ended in congestion on the reserved-track nets of the test above. Its CUGR
   engine routes them, with gcells that are a multiple of the reserved track step (0.96 um),

@@ -1110,7 +1110,7 @@ largest clock-pin slew at TT as 44.6 ps, against its 60 ps limit (run 09). The t
 left 74.8 ps on 12 register clock pins at the far ends of two nets, where the net's own wire sets
 the slew and no larger driver helps. The ECO stage therefore times the routed database at TT
 (``flow/clock_slew.tcl``) and puts a buffer in front of every clock pin of a register, SRAM or
-clock gate over 55 ps, halfway between the net's driver and those loads. In run 21 that gave
+clock gate over 55 ps, halfway between the net's driver and those loads. In run 23 that gave
 49.1 ps.
 
 The SLVT tree counts toward the SLVT share (at most 35% of cells). ``make check-layout`` counts

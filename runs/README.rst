@@ -231,6 +231,24 @@ detailed router's own markers.
      - 0 (global routing, run 20)
      - 0 (router)
      - 15,500
+   * - 22 slots closed by clock nets, switching floor
+     - 4c51d86 from the slot repair, in a copy of run 21's folder
+     - slot repair, ECO stage, final database; own checks stopped (run record 22)
+     - +16.4 (ECO extraction)
+     - 0
+     - +5.0 (ECO extraction, FF)
+     - 0 (global routing, run 20)
+     - 0 (router)
+     - not read
+   * - 23 the same, from a clean checkout
+     - 4c51d86, fresh clone, empty folder
+     - whole make signoff, 2 hours 33 minutes: SIGNOFF PASS (28 passed)
+     - +16.4 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router)
+     - 15,500
 
 Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
@@ -270,3 +288,8 @@ M7 there; run 18 carries that stage in the chain from run 17's routed database.
 Run 20 built the RTL that repairs the configuration pull after a core reset, with the SRAM check
 derates, from a clean checkout (run record 20). It failed sign-off only on clock-pin slew at TT,
 on two nets whose own wires set it. Run 21 splits such nets in the ECO stage (run record 21).
+
+Run 22 carried two flow changes from run 21's routed database: a slot repair that also routes a
+clock net that closes a slot, in rounds and again after the ECO stage, and a floor in the ECO
+stage for hold in the switching case of the reserved-track study (run record 22). Run 23 built
+that flow from a clean checkout.

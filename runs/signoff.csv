@@ -7,16 +7,16 @@ minv,bench_pull_reset_first_max_cycles,65
 minv,bench_pull_reset_first_min_cycles,57
 minv,bench_pull_reset_later_max_cycles,57
 minv,bench_pull_reset_later_min_cycles,28
-minv,cell_area_um2,15500.1
+minv,cell_area_um2,15500.2
 minv,core_area_um2,47509.8
 minv,die_area_um2,49439.5
 minv,excepted_endpoints,148
 minv,exceptions,18
-minv,hold_slack_ns,0.004951
+minv,hold_slack_ns,0.00495
 minv,max_delays_ns,1
 minv,period_ns,1
-minv,power_mw,84.7714
-minv,setup_slack_ns,0.016353
+minv,power_mw,84.7713
+minv,setup_slack_ns,0.016354
 minv,synth_cells,105836
 minv,timed_endpoints,61326
-minv,wire_length_um,662708
+minv,wire_length_um,662709

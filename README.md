@@ -10,7 +10,7 @@ buffer).
 
 ![Routed layout of MINV](runs/minv_route.png)
 
-The picture is the GDS of run 21 (commit `e7c5546`) after routing, upper metals only: M4 blue,
+The picture is the GDS of run 23 (commit `4c51d86`) after routing, upper metals only: M4 blue,
 M5 green, M6 orange, M7 red, the M8 and M9 power straps grey and purple. The base store sits
 against the south edge and the reorder pairs in the east corners, where M7 clock trunks and the
 macros' M5 straps are densest.
@@ -33,24 +33,26 @@ hours 24 minutes, SIGNOFF PASS with and without `--release`. It predates the con
 repair and the SRAM check derates. Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
 3.6 ps.
 
-## The head: runs 20 and 21
+## The head: run 23
 
-Run 20 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of
-`6fdec4e` with an empty build folder, 2 hours 35 minutes. It ended in SIGNOFF FAIL on clock-pin
-slew at TT alone (74.8 ps against 60, on 12 pins of two nets whose own wires set it, run record
-20). Run 21 continued in the same folder at commit `e7c5546`, whose ECO stage splits such nets
-(run record 21): `make signoff` with the same arguments redid the ECO stage and everything after
-it, the own checks and the signoff command. It ended in SIGNOFF PASS (28 checks passed) in
-`func` and `shift` at SS, TT and FF, with every own check passing except the two listed in
-`signoff/pending`. `signoff run --release` on the same database, at the same commit, ended in
-SIGNOFF PASS (29 checks passed, the record check included). The figures below are run 21's unless a
-row names another run. The commits after `e7c5546` change documents and the wording of the
-pending rows only.
+Run 23 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of
+`4c51d86` with an empty build folder, 2 hours 33 minutes. It ended in SIGNOFF PASS (28 checks
+passed) in `func` and `shift` at SS, TT and FF, with every own check passing except the
+clock-trunk rule, which `signoff/pending` lists. `signoff run signoff/minv.toml --release -j 8`
+on the same database, at the same commit, ended in SIGNOFF PASS (29 checks passed, the record
+check included). The figures below are run 23's unless a row names another run. The commits
+after `4c51d86` change documents, the run records, the figures file of `--record` and
+`signoff/pending` only: the `top_route` row is gone, since its check passes in run 23, and the
+`clock_trunks` row gives run 23's figure. The build reads none of them, and the own-check
+script reads a row only for a check that fails.
 
-The slot repair (`make slot_repair`, run record 17a) is in the chain; in runs 20 and 21 the one
-track that the top-level route test moves lies between two clock nets, which the repair leaves
-alone, so it passed the database through. The trunk stage (`make route_trunks`, run record 17)
-stays in the tree outside the chain; it last ran at commit `1ca2dee` (run 17).
+The slot repair (`make slot_repair`) runs after the route and again after the ECO stage. It
+routes again the block nets that close a slot round a reserved track that the top-level route
+test moves, signals and clock nets alike, in rounds until the test moves no track (run records
+17a and 22). In run 23 it rerouted `lanes_clk` beside track 668 after the route, and found no
+moved track after the ECO stage. Run 22 tried the same flow on run 21's routed database (run
+record 22). The trunk stage (`make route_trunks`, run record 17) stays in the tree outside the
+chain; it last ran at commit `1ca2dee` (run 17).
 
 ## Targets and results
 
@@ -59,8 +61,8 @@ power.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 21); run 20 failed clocks | `signoff run` |
-| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 21) | `signoff run --release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 23) | `signoff run` |
+| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 23) | `signoff run --release` |
 | One channel from idle (`channel_cycles`) | at most 12,000 cycles | 11,103 | sign-off `bench`, `test=workload` |
 | Channels back to back (`channel_period_cycles`) | about 10,780 (plan) | 10,782 | sign-off `bench`, `test=workload` |
 | Configuration pull, idle block / first after a core reset with an early beat | 26 to 36 / 56 to 66 cycles (interface specification) | 27 to 34 / 57 to 65 | sign-off `bench`, `test=reset_pull_write` |
@@ -74,23 +76,23 @@ power.
 | Scan shift through all eight chains of the final netlist | all pass | pass (137, 2,058 x 6, 2,054 flops) | `make check-scan` |
 | Fixed-point error against double precision, tones where the scheme meets 40 dB | 40 dB | 75.9 dB worst (DEGREE 4) | `model/accuracy.py` |
 | Cells at synthesis | about 50,000 (estimate), size check 150,000 | 105,836 | sign-off `size` |
-| Cells after routing (no fill, decap, taps or macros) | about 50,000 (estimate) | 108,931 | `make check-layout` |
+| Cells after routing (no fill, decap, taps or macros) | about 50,000 (estimate) | 108,932 | `make check-layout` |
 | Die outline | at most 49,440 um2 (fixed at RTL freeze) | 263.088 x 187.920 um, 49,439.5 um2 | sign-off `size` |
 | Utilization of the routed core (cells, taps, macros) | 50% to 70% (own band) | 55.0% | `make check-layout` |
-| Setup at SS, func and shift, extracted | no negative slack | +16.4 ps at `u_reorder.u_ram3` (estimate); +19.0 ps between registers | sign-off `slack` |
+| Setup at SS, func and shift, extracted | no negative slack | +16.4 ps at `u_reorder.u_ram3` (estimate); +24.4 ps between registers | sign-off `slack` |
 | Hold at SS / TT / FF, func and shift | no negative slack | +21.0 / +11.9 / +5.0 ps, FF at `u_reorder.u_ram1` (estimate); +5.1 ps at FF between registers | sign-off `slack` |
 | Slew and capacitance | Liberty's and the SDC's limits | met | sign-off `electrical` |
 | Clock-pin slew at TT | 60 ps | 49.1 ps (run 20: 74.8 ps) | sign-off `clocks` |
 | core_clk skew at SS / TT / FF | at most 80 ps | 62.2 / 55.7 / 53.0 ps | `make check-clock` |
 | core_clk insertion delay at SS / TT / FF, SRAM clock pins included | at most 350 ps | 298.0 / 244.6 / 219.2 ps | `make check-clock` |
-| SLVT share | at most 35% of cells | 2.7% (2,908 of 108,931 cells) | `make check-layout` |
+| SLVT share | at most 35% of cells | 2.7% (2,908 of 108,932 cells) | `make check-layout` |
 | Reserved M7 tracks empty in the routed database | no shape on or too close to one | 0 of 1,371 tracks | `make check-layout` |
 | Straight M7 wires on every reserved track across the abstract | clean | clean, 1,371 tracks | `make check-abstract` |
-| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | missed: 1,370 of 1,371 straight, track 668 moved (runs 20 and 21; run 18: 1,371) | `make check-top-route` |
-| Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: setup +4.2 ps at SS (endpoint not read), hold +1.6 ps at FF at a register's scan input (func) | `make check-coupling` |
-| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -53.1 / -50.6 ps (run 21, coupling 2,933.2 fF, clock trunks 389.1); -81.2 / -49.9 ps in runs 11 and 18 | `make coupling-study`, `make coupling-split` |
+| The top's routers on every reserved track across the abstract | every net one straight M7 wire, no violation | met: 1,371 of 1,371 straight, no violation (runs 20 and 21: track 668 moved) | `make check-top-route` |
+| Timing with a grounded wire on every reserved M7 track, SS and FF, both modes | no negative slack | met: setup +5.3 ps at SS, hold +2.7 ps at FF (func; endpoints not read) | `make check-coupling` |
+| Timing with a switching wire on every reserved M7 track (Miller bound), setup SS / hold FF | no negative slack | missed: -53.1 / -45.4 ps (coupling 2,933.2 fF, clock trunks 389.1); -81.2 / -49.9 ps in runs 11 and 18, -53.1 / -50.6 ps in run 21 | `make coupling-study`, `make coupling-split` |
 | Timing models against the block's own port timing | within 5 ps | within 5 ps at SS, TT and FF | `make check-views` |
-| Clock trunks on M6 and M7 only | no lower metal away from pins | missed: 1,004 shapes on 65 of 113 trunk nets, the longest 37.6 um on M5; 54 on 15 with the trunk stage (run 17, not adopted) | `make check-trunks` |
+| Clock trunks on M6 and M7 only | no lower metal away from pins | missed: 1,007 shapes on 66 of 113 trunk nets, the longest 37.6 um on M5; 54 on 15 with the trunk stage (run 17, not adopted) | `make check-trunks` |
 | One free site beside every cell with five or more signal pins | all | all 25,640 | `make check-layout` |
 | Detailed routing, the router's own count | no violation | 0 | route and ECO stages |
 | Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.32% (16.3 mV) / 1.62% (11.4 mV), estimate | sign-off `ir` |
@@ -105,22 +107,24 @@ self-checking bench against the model on RTL and on both netlists (with the rese
 test, which fails on the RTL before the repair), mutants, coverage (in CI), the four-state
 simulation, the constraints for both modes with the SRAM check derates, and the whole flow from
 synthesis to a routed, filled database with no router violation, its ECO stage, GDS, LVS and the
-hand-off views (`make views`). A clean `make signoff` took 2 hours 35 minutes on 10 threads (run
-20), and the ECO stage onward about 70 minutes (run 21). Setup and hold in both modes at every
-corner, slew, clock-pin slew, clock insertion and skew at every corner, the register pairing with
+hand-off views (`make views`). A clean `make signoff` took 2 hours 33 minutes on 10 threads (run
+23). Setup and hold in both modes at every corner, slew, clock-pin slew, clock insertion and skew at every corner, the register pairing with
 the RTL, equivalence, crossings, structure, DRC, the routing check, the power grid, IR drop,
 exceptions, timing with a grounded wire on every reserved M7 track (`make check-coupling`), the
-timing models against the block's own port timing, the abstract's reserved tracks, the rule set
+timing models against the block's own port timing, the abstract's reserved tracks, the top's
+routers on every reserved track across the abstract (`make check-top-route`), the rule set
 against the kit (`make check-rules`, in CI) and the padding, reserved-track, SLVT and
 utilization rules (`make check-layout`) pass.
 
-Open, each own check listed in `signoff/pending` with its figure:
+Open, the own check listed in `signoff/pending` with its figure, and the listed misses:
 
-- Clock trunks leave M6 and M7 (`make check-trunks`): the detailed router puts 1,004
-  lower-metal shapes on 65 of 113 trunk nets away from their pins in run 21 (the longest 37.6 um
-  on M5), 1,036 on 70 in runs 09 to 11 and 18, although global routing keeps them on M6 and M7.
-  One of the 65 is `clknet_leaf_54_u_weight.clk`, which counts as a trunk since the ECO stage's
-  slew split put a buffer on it, while it is still routed as a leaf. Run record 11a finds that 978 of them lie under the net's
+- Clock trunks leave M6 and M7 (`make check-trunks`): the detailed router puts 1,007
+  lower-metal shapes on 66 of 113 trunk nets away from their pins in run 23 (the longest 37.6 um
+  on M5), 1,036 on 70 in runs 09 to 11 and 18, although global
+  routing keeps them on M6 and M7. One of them is `clknet_leaf_54_u_weight.clk`, which counts as
+  a trunk since the ECO stage's slew split put a buffer on it, while it is still routed as a
+  leaf, and one is `lanes_clk`, whose new wire from the slot repair has a 0.340 um M5 wire beside
+  the clock gate's GCLK pin (run record 22). Run record 11a finds that 978 of them lie under the net's
   own M6 or M7 guide with an upper track free beside them: the detailed router counts leaving a
   guide at one unit a length, against 8 for a shape conflict, and offers no per-net layer
   limit; the M6 trunk rule, the straps and the reserved tracks explain few of them. Two
@@ -138,11 +142,15 @@ Open, each own check listed in `signoff/pending` with its figure:
   remedy: after each round, route each trunk named in a new marker of the router's checker
   again together with the neighbour named there, both as regular nets.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
-  bound of `make coupling-study` on run 21's database reads setup -53.1 ps at SS and hold
-  -50.6 ps at FF (2,933.2 fF of coupling, 389.1 fF of it on the clock trunks). On run 11's
-  database it read setup -81.2 ps at SS and hold
-  -49.9 ps at FF (-136.0 and -115.2 ps in run 05). `make coupling-split` on the same database
-  puts nearly all of it on the clock nets (423.9 of the 3,280.4 fF): with only the clock nets
+  bound of `make coupling-study` on run 23's database reads setup -53.1 ps at SS and
+  hold -45.4 ps at FF (2,933.2 fF of coupling, 389.1 fF of it on the
+  clock trunks). On run 11's database it read setup -81.2 ps at SS and hold -49.9 ps at FF
+  (-136.0 and -115.2 ps in run 05); run 21 read -53.1 and -50.6 ps. Since run 22 the ECO stage
+  holds every endpoint to -45 ps of hold at FF in the switching case on the routed database, by
+  a delay cell where its hold repair has not already done so (`flow/switching_hold.tcl`, run
+  record 22); the floor is judged before the new cells are routed, so an endpoint can end a
+  little below it on the final database (run 22: -45.4 ps). `make coupling-split` on run 11's
+  database puts nearly all of it on the clock nets (423.9 of the 3,280.4 fF): with only the clock nets
   switching it reads -64.2 / -47.1 ps, with only the signals -21.3 / -6.1 ps, and even a
   quarter of the clock nets' coupling leaves -34.8 / -16.5 ps (run record 14). The trunks must
   run on M7 beside reserved tracks, since every free M7 track lies next to one. Three attempts
@@ -163,11 +171,12 @@ Open, each own check listed in `signoff/pending` with its figure:
   earlier routed database, put 83 buffers into 17 nets that missed by 1 ps and left setup 600 ps
   worse, so the stage does not use it.
 - Hold at FF is met by 5.0 ps at the reorder SRAM `u_reorder.u_ram1` (an estimate, since the
-  SRAM check now carries the typical-only derate) and by 5.1 ps between registers, in both
-  modes (run 21). The ECO stage met it by 65 threshold-voltage swaps and 22 hold buffers; the
-  slew split's later clock arrivals cost most of those buffers (2 in run 20). With a grounded
-  wire on every reserved track hold at FF is +1.6 ps. A top's flat timing can read hold inside
-  a block a few ps worse than the block alone (integration notes, Timing views).
+  SRAM check carries the typical-only derate) and by 5.1 ps between registers, in both modes
+  (run 23). The ECO stage met it by 65 threshold-voltage swaps, 22 hold buffers and one delay
+  cell for the switching case; the slew split's later clock arrivals cost most of the hold
+  buffers (2 in run 20). With a grounded wire on every reserved track hold at FF is +2.7 ps. A
+  top's flat timing can read hold inside a block a few ps worse than the block alone
+  (integration notes, Timing views).
 - The design is about twice the requirements' estimate of 50,000 cells (run records 01 and 02),
   because each scan flop costs about two cells here and the exact unit, Newton table and weight
   unit are each over their planned share. DEGREE 4 came nearest the estimate.
@@ -175,29 +184,28 @@ Open, each own check listed in `signoff/pending` with its figure:
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
-- `make test-faults` ran on run 21's database (4 threads): `check-scan-fault`,
+- `make test-faults` ran on a copy of run 23's build folder (4 threads): `check-scan-fault`,
   `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
   `check-top-route-fault` pass, each seeing its bad input fail. `make test-checks` sees all 13
   layout fault cases and the clock-limit case fail as they must, and a padding fault fail
-  sign-off's layout check while the trunk rule stands open (the same case with a `layout` row
-  added to a copy of `signoff/pending` fails, as it must, run 20's database). It fails itself
-  on its clean case in the trunk scope, the trunk shapes above.
-- The top-level route test moves one of the 1,371 reserved-track wires in runs 20 and 21, at
-  track 668, where the block's M7 on both sides belongs to two clock nets
-  (`clknet_1_0__leaf_core_clk_port` and `lanes_clk`). The slot repair reroutes only signals,
-  since trunks keep to M6 and M7, so it passed the database through (run record 20). Its
-  held-wire routing also has the trunk stage's blind spot for corner-to-corner spacing; run 18's
-  sign-off drc and routing passed after its one repair.
-- No single clean `make signoff` of `e7c5546` was made: run 20 built `6fdec4e` from a clean
-  checkout, and run 21 redid the ECO stage onward at `e7c5546` in the same folder. The stages
-  before the ECO stage have the same inputs at both commits.
+  sign-off's layout check while the trunk rule stands open. It fails itself on its clean case in
+  the trunk scope, the trunk shapes above.
+- The slot repair's rule for a slot that only clock nets close (route the one with the least M7
+  beside the track) rests on one case, track 668 of runs 22 and 23; routing both nets there
+  closed the next slot west the same way (run record 22). A slot that three rounds do not open
+  leaves the top-level route test failing on the final database, which sign-off's own check
+  reports.
+- The first try of the ECO's buffers step in run 22, which then read its switching-case list as
+  JSON through tcllib, stopped after routing with the Tcl error `invalid command name "json"`
+  on a line past the end of `flow/eco.tcl`. Its cause was not found; the step now reads a plain
+  list and has not shown the error since (runs 22 and 23).
 - The status-clear half of the reset repair (the core's acknowledge runs on through a core
   reset) rests on reasoning: the bench's sweep of a core reset across a status clear followed
   by a second clear never provoked the repeated acknowledge on the RTL before the repair.
 
-The signoff command passes the block (SIGNOFF PASS, run 21 at `e7c5546`), but the design is
-not signed off: the clock-trunk rule and the top-level route test of the own checks stay open,
-and the switching bound is missed.
+The signoff command passes the block (SIGNOFF PASS, run 23 at `4c51d86`), but the design is
+not signed off: the clock-trunk rule of the own checks stays open, and the switching bound is
+missed.
 
 ## Layout of the repository
 
@@ -241,11 +249,14 @@ The whole build and sign-off, which takes hours and runs outside CI:
 
     make signoff
 
-It builds synthesis, floorplan, placement, clock tree, global and detailed routing, the ECO
-slot repair (`make slot_repair`: a block signal that closes a slot around a reserved track that
-the top-level route test moves is routed again off M7 there), the ECO stage (threshold-voltage
-swaps on the hold paths, then clock nets split where a clock pin's slew at TT is over the limit
-(`flow/clock_slew.tcl`), then hold buffers for what is left), the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
+It builds synthesis, floorplan, placement, clock tree, global and detailed routing, the slot
+repair (`make slot_repair`: the block nets that close a slot round a reserved track that the
+top-level route test moves are routed again off M7 there, a clock net on M6 and M7, in rounds
+until no track moves), the ECO stage (threshold-voltage swaps on the hold paths, then clock nets
+split where a clock pin's slew at TT is over the limit (`flow/clock_slew.tcl`), then hold
+buffers for what is left, and delay cells where hold at FF in the switching case of the
+reserved-track study lies below -45 ps (`flow/switching_hold.tcl`)), the slot repair again on the
+ECO's database, the final database, the GDS and the hand-off views (`make views`: abstract LEF, Liberty per corner,
 netlists, SPEF, SDC), then runs the project's own checks and `signoff run signoff/minv.toml`
 through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-layout`
 (reserved tracks, padding, SLVT share, utilization), `check-trunks` (the clock-trunk rule alone,
@@ -260,5 +271,5 @@ keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks o
 with block M7 line ends on both sides. Build output goes to `build/`.
 `THREADS` (8) pins the flow's threads, `SIGNOFF_JOBS` (8) the command's jobs, and
 `SIGNOFF_ARGS` passes options such as `--record` to it.
-`runs/signoff.csv` holds the main figures of run 21, written by
+`runs/signoff.csv` holds the main figures of run 23, written by
 `signoff run signoff/minv.toml --record`.
