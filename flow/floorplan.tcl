@@ -189,6 +189,79 @@ proc build_grid {m7_offset} {
   pdngen
 }
 
+# pdngen trims each strap to its last via. Where that via is a V7 array, the kit's M8_M7 rule
+# gives the strap no enclosure, so its end is flush with the last cut, while the kit's deck wants
+# M7 on two opposite sides of every V7 cut (rule V7.M7.EN.1); on a strap as wide as the cut those
+# are its ends. Each such end is lengthened to the enclosure, and the stage stops if a cut is
+# still short of it. Returns the number of ends lengthened.
+proc lengthen_strap_ends {metal cut enclosure} {
+  global power_net ground_net
+  set block [ord::get_db_block]
+  set need [um $enclosure]
+  set lengthened 0
+  foreach net [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net] getSWires] {
+      set cuts {}
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x0 y0
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] eq $cut} {
+            lappend cuts [list [expr {$x0 + [$shape xMin]}] [expr {$y0 + [$shape yMin]}] \
+              [expr {$x0 + [$shape xMax]}] [expr {$y0 + [$shape yMax]}]]
+          }
+        }
+      }
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $metal} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        # Along the strap: y for an upright strap, x for a level one
+        set along [expr {[$box yMax] - [$box yMin] >= [$box xMax] - [$box xMin] ? 1 : 0}]
+        set across [expr {1 - $along}]
+        set low ""
+        set high ""
+        foreach c $cuts {
+          if {[lindex $c $across] >= [lindex $rect $across] && [lindex $c [expr {$across + 2}]] <= [lindex $rect [expr {$across + 2}]]
+              && [lindex $c $along] >= [lindex $rect $along] && [lindex $c [expr {$along + 2}]] <= [lindex $rect [expr {$along + 2}]]} {
+            if {$low eq "" || [lindex $c $along] < $low} {
+              set low [lindex $c $along]
+            }
+            if {$high eq "" || [lindex $c [expr {$along + 2}]] > $high} {
+              set high [lindex $c [expr {$along + 2}]]
+            }
+          }
+        }
+        if {$low eq ""} {
+          continue
+        }
+        set new $rect
+        if {$low - [lindex $rect $along] < $need} {
+          lset new $along [expr {$low - $need}]
+        }
+        if {[lindex $rect [expr {$along + 2}]] - $high < $need} {
+          lset new [expr {$along + 2}] [expr {$high + $need}]
+        }
+        if {$new ne $rect} {
+          set layer [$box getTechLayer]
+          set type [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $layer {*}$new $type
+          incr lengthened
+        }
+      }
+    }
+  }
+  return $lengthened
+}
+
 # Centre of the westmost M7 strap of the power net
 proc first_m7_strap {} {
   global power_net reserved_layer dbu
@@ -214,6 +287,11 @@ while {$m7_vdd - $strap_width / 2 < $core_x0 + 1.0} {
   set m7_vdd [expr {$m7_vdd + $reserved_every * $reserved_pitch}]
 }
 build_grid [expr {$m7_vdd - $core_x0}]
+set lengthened_ends [lengthen_strap_ends $reserved_layer V7 $v7_m7_enclosure]
+puts "floorplan: $lengthened_ends $reserved_layer strap ends lengthened over their last V7 cut"
+if {[lengthen_strap_ends $reserved_layer V7 $v7_m7_enclosure] != 0} {
+  error "floorplan: $reserved_layer strap ends still short of $v7_m7_enclosure um round a V7 cut"
+}
 if {abs([first_m7_strap] - $m7_vdd) > 0.0005} {
   error "floorplan: first M7 VDD strap at [first_m7_strap] um, not on track $m7_vdd um"
 }
@@ -240,4 +318,4 @@ write_stage $::env(OUT_DB)
 write_metrics $::env(STAGE_DIR)/floorplan.json [list \
   die_width_um $die_width die_height_um $die_height \
   cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
-  scan_flops $swapped reserved_tracks $reserved_count]
+  scan_flops $swapped reserved_tracks $reserved_count lengthened_strap_ends $lengthened_ends]

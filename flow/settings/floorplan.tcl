@@ -40,6 +40,9 @@ set m8_strap {width 1.6 spacing 1.6 pitch 20.0 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 20.0 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.4 offset 0.5}
 
+# M7 round a V7 cut on two opposite sides, as the kit's deck wants (rule V7.M7.EN.1)
+set v7_m7_enclosure 0.011
+
 # The kit's deck wants 45 nm between V6 cuts and passes V8 arrays only at this pitch
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
