@@ -248,7 +248,7 @@ include flow/coupling.mk flow/views.mk flow/checks.mk flow/scan.mk flow/top_rout
 # Every own check's fault test on the built database, each run whatever the others gave; the
 # summary lists each with its result and the target fails if any did
 FAULT_TESTS := test-checks check-scan-fault check-abstract-cases check-views-fault check-coupling-fault \
-  check-top-route-fault
+  check-top-route-fault check-drc-die-fault
 test-faults:
 	@mkdir -p $(BUILD)/logs; failed=0; : > $(BUILD)/logs/test_faults.txt; \
 	for t in $(FAULT_TESTS); do \

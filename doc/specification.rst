@@ -1170,6 +1170,11 @@ The M7 straps are single minimum-width wires, for the reason given under Upper m
 them carry the current between M6 and M8. They take 96 of the 2,740 free M7 tracks (3.5%). The
 vias between M6 and M7 are spaced at 0.078 um, because the kit's deck wants 45 nm between V6
 cuts, and those between M8 and M9 at 0.114 um, the pitch at which the deck passes V8 arrays.
+The grid generator trims each strap to its last via, and the kit's via rule between M7 and M8
+gives M7 no enclosure, while the deck wants 11 nm of M7 on two opposite sides of each V7 cut
+(rule V7.M7.EN.1), which on a strap as wide as the cut are its ends. The floorplan therefore
+lengthens each M7 strap end that stops at a V7 array to 11 nm past the last cut: the 48 VSS
+straps, whose last via is the array on the top M8 strap, end at y 184.967 um, not 184.960.
 
 The static IR-drop limit is 3% of the supply on each net (21 mV at the typical corner's 0.70 V),
 measured from the M9 pins with each ``fakeram_256x128`` at 1.5 mW and each ``fakeram7_64x256`` at

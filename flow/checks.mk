@@ -3,7 +3,8 @@
 CLOCK_CORNERS := SS TT FF
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: check-rules check-rules-fault check-layout check-trunks check-clock test-checks
+.PHONY: check-rules check-rules-fault check-layout check-trunks check-clock test-checks check-drc-die \
+  check-drc-die-fault
 
 # Every value of the rule set against the kit, and the same on copies loosened in one value each
 check-rules: $(RULES_DIR)/rules.tcl
@@ -36,3 +37,12 @@ check-clock: $(BUILD)/final.odb
 
 test-checks: $(BUILD)/final.odb
 	RULES=$(RULES_DIR)/rules.json WORK=$(CHECKS_DIR)/tests tests/layout/run.sh $<
+
+# The kit's DRC deck over every window of the die, since sign-off's drc check reads a sample of
+# them on a die this size; and its fault test on a window with a planted V7 enclosure fault
+DRC_THREADS ?= 4
+check-drc-die: $(BUILD)/final.gds
+	THREADS=$(DRC_THREADS) python3 scripts/drc_die.py $< $(CHECKS_DIR)/drc_die 2>&1 | tee $(BUILD)/logs/drc_die.log
+
+check-drc-die-fault: $(BUILD)/final.gds
+	THREADS=$(DRC_THREADS) tests/drc/fault_test.sh $< $(CHECKS_DIR)/drc_die_fault

@@ -21,6 +21,7 @@ check abstract make check-abstract BUILD="$build"
 check top_route make check-top-route BUILD="$build"
 check views make check-views BUILD="$build"
 check coupling make check-coupling BUILD="$build"
+check drc_die make check-drc-die BUILD="$build"
 check fourstate scripts/fourstate.sh
 
 echo "== signoff"
