@@ -249,8 +249,18 @@ detailed router's own markers.
      - 0 (global routing)
      - 0 (router)
      - 15,500
+   * - 24 M7 strap ends over the last V7 cut
+     - 2188da4, fresh clone, synthesis reused
+     - whole make signoff from the floorplan, 5 hours 9 minutes: SIGNOFF PASS (28 passed)
+     - +16.4 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router)
+     - 15,500
 
-Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
+Run 24 (run record 24) lengthens the M7 strap ends over their last V7 cut; the own check of
+the kit's deck on every window of the die ran on its GDS. Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
 starts from a clean build of the frozen RTL (run record 05). Run 06 is one ``make
 signoff`` from a fresh clone (run record 06), and so are runs 07 and 08 (run records 07 and 08;

@@ -8,9 +8,10 @@ once and a clipped edge in the border counts nowhere. It needs the klayout modul
 THREADS runs go side by side.
 
 Writes OUT_DIR/markers.txt (each rule with markers and up to five places, in um) and fails on
-any marker of a rule outside NOT_COUNTED, on a window whose run does not end cleanly, and on a
-report that lacks any of the deck's rules outside its off-grid section. Markers of the rules in
-NOT_COUNTED are listed with the reason.
+any marker of a rule outside NOT_COUNTED and scripts/drc_stock.txt (the rules that a stock block
+breaks), on a window whose run does not end cleanly, and on a report that lacks any of the
+deck's rules outside its off-grid section. Markers of those rules are listed with the reason.
+With --all (drc_die.py GDS OUT_DIR --all) only NOT_COUNTED is left out.
 """
 import concurrent.futures
 import math
@@ -35,7 +36,17 @@ NOT_COUNTED = {
 }
 
 
-def not_counted(rule):
+STOCK_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_stock.txt")
+STOCK_REASON = "the stock asap7 gcd breaks it too (scripts/drc_stock.txt, written by scripts/drc_stock.sh)"
+
+
+def stock_rules():
+    return {line.strip() for line in open(STOCK_FILE) if line.strip() and not line.startswith("#")}
+
+
+def not_counted(rule, stock):
+    if rule in stock:
+        return STOCK_REASON
     return next((reason for pattern, reason in NOT_COUNTED.items() if pattern.fullmatch(rule)), None)
 
 
@@ -91,7 +102,7 @@ def run_window(deck, out, name):
     return name, report, None
 
 
-def main(gds, out):
+def main(gds, out, count_all=False):
     if not os.path.isfile(gds):
         print(f"FAIL drc_die: no layout {gds}")
         return 1
@@ -131,15 +142,16 @@ def main(gds, out):
             print(f"FAIL drc_die: {line}")
         print(f"FAIL drc_die: {len(failures)} of {len(windows)} windows not read")
         return 1
-    counted = {rule: points for rule, points in places.items() if not not_counted(rule)}
-    listed = {rule: points for rule, points in places.items() if not_counted(rule)}
+    stock = set() if count_all else stock_rules()
+    counted = {rule: points for rule, points in places.items() if not not_counted(rule, stock)}
+    listed = {rule: points for rule, points in places.items() if not_counted(rule, stock)}
     lines = [f"{len(windows)} windows, {len(expected)} rules read, "
              f"{sum(len(v) for v in counted.values())} markers on {len(counted)} rules"]
     lines += drc_markers.summary(counted)
     if listed:
         lines.append(f"not counted: {sum(len(v) for v in listed.values())} markers on {len(listed)} rules")
         lines += [f"  {line}" for line in drc_markers.summary(listed)]
-        lines += sorted({f"  reason: {not_counted(rule)}" for rule in listed})
+        lines += sorted({f"  reason: {not_counted(rule, stock)}" for rule in listed})
     open(os.path.join(out, "markers.txt"), "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(("FAIL" if counted else "PASS") + " drc_die")
@@ -147,6 +159,7 @@ def main(gds, out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    arguments = [a for a in sys.argv[1:] if a != "--all"]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    sys.exit(main(*sys.argv[1:]))
+    sys.exit(main(*arguments, count_all="--all" in sys.argv[1:]))

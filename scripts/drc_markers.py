@@ -23,8 +23,14 @@ def deck_rules(path):
     names = set()
     for line in text[:end].splitlines():
         if not line.lstrip().startswith("#"):
-            names.update(re.findall(r'\.output\("([^"]*)"', line))
+            for name, description in re.findall(r'\.output\("([^"]*)"\s*,?\s*"([^"]*)"', line):
+                names.add(name if name.strip() else blank_name(description))
     return names
+
+
+def blank_name(description):
+    """One output call of the deck has a blank name: its description starts with the rule"""
+    return description.split(" : ")[0].strip()
 
 
 def rule_of(category, rules):
@@ -53,14 +59,19 @@ def read(report, rules):
     items = root.find("items")
     if categories is None or items is None:
         raise Unread(f"{report} has no categories or items")
-    listed = {rule_of(c.findtext("name", "").strip("'"), rules) for c in categories.findall("category")}
+    names = {}
+    for category in categories.findall("category"):
+        name = category.findtext("name", "").strip("'")
+        names[name] = rule_of(name if name.strip() else blank_name(category.findtext("description", "")), rules)
+    listed = set(names.values())
     missing = sorted(rules - listed)
     if missing:
         raise Unread(f"{report} lacks {len(missing)} of the deck's {len(rules)} rules, first {', '.join(missing[:3])}")
     top = root.findtext("top-cell", "")
     markers = []
     for item in items.findall("item"):
-        rule = rule_of(item.findtext("category", "").strip("'"), rules)
+        category = item.findtext("category", "").strip("'")
+        rule = names.get(category, rule_of(category, rules))
         if item.findtext("cell", "") != top:
             raise Unread(f"{report}: marker of {rule} in cell {item.findtext('cell', '')}, not in the top cell {top}")
         value = item.findtext("values/value", "")

@@ -10,7 +10,7 @@ buffer).
 
 ![Routed layout of MINV](runs/minv_route.png)
 
-The picture is the GDS of run 23 (commit `4c51d86`) after routing, upper metals only: M4 blue,
+The picture is the GDS of run 24 (commit `2188da4`) after routing, upper metals only: M4 blue,
 M5 green, M6 orange, M7 red, the M8 and M9 power straps grey and purple. The base store sits
 against the south edge and the reorder pairs in the east corners, where M7 clock trunks and the
 macros' M5 straps are densest.
@@ -33,24 +33,32 @@ hours 24 minutes, SIGNOFF PASS with and without `--release`. It predates the con
 repair and the SRAM check derates. Release 1.0 (commit `2ed11fe`, run 10) missed hold at FF by
 3.6 ps.
 
-## The head: run 23
+## The head: run 24
 
-Run 23 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of
-`4c51d86` with an empty build folder, 2 hours 33 minutes. It ended in SIGNOFF PASS (28 checks
-passed) in `func` and `shift` at SS, TT and FF, with every own check passing except the
-clock-trunk rule, which `signoff/pending` lists. `signoff run signoff/minv.toml --release -j 8`
-on the same database, at the same commit, ended in SIGNOFF PASS (29 checks passed, the record
-check included). The figures below are run 23's unless a row names another run. The commits
-after `4c51d86` change documents, the run records, the figures file of `--record` and
-`signoff/pending` only: the `top_route` row is gone, since its check passes in run 23, and the
-`clock_trunks` row gives run 23's figure. The build reads none of them, and the own-check
-script reads a row only for a check that fails.
+Run 24 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a fresh clone of
+`2188da4`, whose build folder held only the synthesis and floorplan of `e523881` from a
+`make floorplan`; the synthesis was reused unchanged and every stage from the floorplan on ran
+again. It took 5 hours 9 minutes, beside DRC runs that shared the machine. `2188da4` lengthens
+the 48 VSS straps on M7 to 11 nm past their last V7 cut (specification, Power grid; run record
+24). It ended in SIGNOFF PASS (28 checks passed) in `func` and `shift` at SS, TT and FF, with
+every own check passing except the clock-trunk rule, which `signoff/pending` lists. Its figures
+file (`runs/signoff.csv`) is the same as run 23's, and the ECO stage made the same changes. The
+figures below are run 24's unless a row names another run.
+
+The own check `make check-drc-die` (commit `65b27aa` and later) runs the kit's DRC deck on every
+10 um window of the die, since sign-off's drc check reads a sample of them on a die this size;
+`signoff/pending` carries that as the 'tool:' row `drc_sample`. It ran on run 24's GDS apart
+from the make: no V7.M7.EN.1 marker anywhere on the die (48 on the floorplan of `e523881`), and
+4,762 markers of 10 rules that neither the stock list nor the via-width rules cover, which are
+not yet classified (below, and `signoff/pending`). The commits after `2188da4` add that check
+and its stock list, and change documents, the run records, the layout picture and
+`signoff/pending`; the build reads none of them.
 
 The slot repair (`make slot_repair`) runs after the route and again after the ECO stage. It
 routes again the block nets that close a slot round a reserved track that the top-level route
 test moves, signals and clock nets alike, in rounds until the test moves no track (run records
-17a and 22). In run 23 it rerouted `lanes_clk` beside track 668 after the route, and found no
-moved track after the ECO stage. Run 22 tried the same flow on run 21's routed database (run
+17a and 22). In runs 23 and 24 it rerouted `lanes_clk` beside track 668 after the route, and
+found no moved track after the ECO stage. Run 22 tried the same flow on run 21's routed database (run
 record 22). The trunk stage (`make route_trunks`, run record 17) stays in the tree outside the
 chain; it last ran at commit `1ca2dee` (run 17).
 
@@ -61,7 +69,7 @@ power.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 23) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 24) | `signoff run` |
 | Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 23) | `signoff run --release` |
 | One channel from idle (`channel_cycles`) | at most 12,000 cycles | 11,103 | sign-off `bench`, `test=workload` |
 | Channels back to back (`channel_period_cycles`) | about 10,780 (plan) | 10,782 | sign-off `bench`, `test=workload` |
@@ -97,7 +105,8 @@ power.
 | Detailed routing, the router's own count | no violation | 0 | route and ECO stages |
 | Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.32% (16.3 mV) / 1.62% (11.4 mV), estimate | sign-off `ir` |
 | Power at the workload, TT | none set | 84.8 mW (84.77), estimate | sign-off `power` |
-| DRC, LVS and the routing check | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| DRC on sign-off's sample of windows, LVS and the routing check | clean | clean; 39,706 markers of rules that stock blocks break, not counted (sign-off figure `drc_stock_markers`) | sign-off `drc`, `lvs`, `routing` |
+| DRC, the kit's deck on every 10 um window of the die | no marker of a rule that the stock gcd does not break, via-width rules aside | missed: no V7.M7.EN.1 marker (48 at `e523881`); 4,762 markers of 10 unclassified rules, M4.S.5 2,764 the most (run 24) | `make check-drc-die` |
 
 ## What is closed and what is open
 
@@ -116,10 +125,10 @@ routers on every reserved track across the abstract (`make check-top-route`), th
 against the kit (`make check-rules`, in CI) and the padding, reserved-track, SLVT and
 utilization rules (`make check-layout`) pass.
 
-Open, the own check listed in `signoff/pending` with its figure, and the listed misses:
+Open, the own checks listed in `signoff/pending` with their figures, and the listed misses:
 
 - Clock trunks leave M6 and M7 (`make check-trunks`): the detailed router puts 1,007
-  lower-metal shapes on 66 of 113 trunk nets away from their pins in run 23 (the longest 37.6 um
+  lower-metal shapes on 66 of 113 trunk nets away from their pins in runs 23 and 24 (the longest 37.6 um
   on M5), 1,036 on 70 in runs 09 to 11 and 18, although global
   routing keeps them on M6 and M7. One of them is `clknet_leaf_54_u_weight.clk`, which counts as
   a trunk since the ECO stage's slew split put a buffer on it, while it is still routed as a
@@ -142,7 +151,7 @@ Open, the own check listed in `signoff/pending` with its figure, and the listed 
   remedy: after each round, route each trunk named in a new marker of the router's checker
   again together with the neighbour named there, both as regular nets.
 - With the top's wires switching on the reserved tracks the block is not met: the switching
-  bound of `make coupling-study` on run 23's database reads setup -53.1 ps at SS and
+  bound of `make coupling-study` on run 23's database (not run on run 24's) reads setup -53.1 ps at SS and
   hold -45.4 ps at FF (2,933.2 fF of coupling, 389.1 fF of it on the
   clock trunks). On run 11's database it read setup -81.2 ps at SS and hold -49.9 ps at FF
   (-136.0 and -115.2 ps in run 05); run 21 read -53.1 and -50.6 ps. Since run 22 the ECO stage
@@ -172,7 +181,7 @@ Open, the own check listed in `signoff/pending` with its figure, and the listed 
   worse, so the stage does not use it.
 - Hold at FF is met by 5.0 ps at the reorder SRAM `u_reorder.u_ram1` (an estimate, since the
   SRAM check carries the typical-only derate) and by 5.1 ps between registers, in both modes
-  (run 23). The ECO stage met it by 65 threshold-voltage swaps, 22 hold buffers and one delay
+  (runs 23 and 24). The ECO stage met it by 65 threshold-voltage swaps, 22 hold buffers and one delay
   cell for the switching case; the slew split's later clock arrivals cost most of the hold
   buffers (2 in run 20). With a grounded wire on every reserved track hold at FF is +2.7 ps. A
   top's flat timing can read hold inside a block a few ps worse than the block alone
@@ -184,12 +193,28 @@ Open, the own check listed in `signoff/pending` with its figure, and the listed 
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
+- `tests/drc/fault_test.sh` (`make check-drc-die-fault`) passes on run 24's GDS: the planted V7
+  cut fails the check with V7.M7.EN.1 at its place, and a report without rules and one that is
+  not XML stop the reader. The rest of `make test-faults` has not run on run 24.
 - `make test-faults` ran on a copy of run 23's build folder (4 threads): `check-scan-fault`,
   `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
   `check-top-route-fault` pass, each seeing its bad input fail. `make test-checks` sees all 13
   layout fault cases and the clock-limit case fail as they must, and a padding fault fail
   sign-off's layout check while the trunk rule stands open. It fails itself on its clean case in
   the trunk scope, the trunk shapes above.
+- The kit's deck on every window of the die (`make check-drc-die`) lists, on run 24's GDS,
+  4,762 markers of 10 rules outside `scripts/drc_stock.txt` and the via-width rules: M4.S.5
+  (2,764), M1.S.6 (806), ACTIVE.LUP.1 (362), M5.S.5 (310), LIG.LISD.S.7 (276), M4.S.3 (83),
+  V0.S.1 (72), M4.S.4 (51), GATE.ACTIVE.S.4 (35) and M1.S.4-5 (3); `signoff/pending` lists the
+  check. They are not classified: the stock list comes from the one 10 um window of the stock
+  `gcd`, which holds few cell types and no M4 or M5 wiring, so it shows which rules stock
+  blocks break only in part. Sign-off's drc check passes its sample of about a fifth of the
+  windows and counts 39,706 markers there as those of rules that stock blocks break; with
+  hundreds of markers spread over the die, the larger of the 10 rules would lie in its sample
+  if it counted them, which points to the same class, but that was not shown. The run that
+  gave the figures used the check before its stock list and its reader's name for the deck's
+  unnamed M1.S.2 output were added; the window reports were read again with the final reader,
+  and the whole check has not run again since.
 - The slot repair's rule for a slot that only clock nets close (route the one with the least M7
   beside the track) rests on one case, track 668 of runs 22 and 23; routing both nets there
   closed the next slot west the same way (run record 22). A slot that three rounds do not open
@@ -203,9 +228,9 @@ Open, the own check listed in `signoff/pending` with its figure, and the listed 
   reset) rests on reasoning: the bench's sweep of a core reset across a status clear followed
   by a second clear never provoked the repeated acknowledge on the RTL before the repair.
 
-The signoff command passes the block (SIGNOFF PASS, run 23 at `4c51d86`), but the design is
-not signed off: the clock-trunk rule of the own checks stays open, and the switching bound is
-missed.
+The signoff command passes the block (SIGNOFF PASS, run 24 at `2188da4`), but the design is
+not signed off: the clock-trunk rule and the whole-die DRC check of the own checks stay open,
+and the switching bound is missed.
 
 ## Layout of the repository
 
@@ -217,7 +242,7 @@ missed.
 | `tb/` | self-checking top-level testbench (the sign-off bench) |
 | `tests/cases/` | vectors written by `model/gen_cases.py`, and the bad inputs of the own checks' fault tests |
 | `tests/unit/`, `tests/fourstate/` | unit benches and the four-state bench |
-| `tests/scan/`, `tests/layout/`, `tests/abstract/`, `tests/top_route/`, `tests/rules/` | scan shift bench and the fault tests of the own layout, routing and rule set checks |
+| `tests/scan/`, `tests/layout/`, `tests/abstract/`, `tests/top_route/`, `tests/rules/`, `tests/drc/` | scan shift bench and the fault tests of the own layout, routing, rule set and whole-die DRC checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD flow by stage, settings by stage, `flow/rules/derive_rules.py`, views |
 | `scripts/` | own checks, the CI script and the sign-off script |
@@ -228,7 +253,7 @@ missed.
 ## Tools
 
 Required: `signoff` (the sign-off command, installed), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy and pytest, GNU make. The ASAP7
+Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, pytest and the klayout module, GNU make. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`; nothing of the kit is copied here.
 
 ## Commands
@@ -262,14 +287,19 @@ through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-
 (reserved tracks, padding, SLVT share, utilization), `check-trunks` (the clock-trunk rule alone,
 so that its pending row excuses no other rule), `check-clock`, `check-scan`, `check-abstract`, `check-top-route` (the top's routers on every
 reserved M7 track across the abstract), `check-views` (each timing model against the block's
-own port timing), `check-coupling` (timing with a grounded wire on every reserved M7 track) and
+own port timing), `check-coupling` (timing with a grounded wire on every reserved M7 track),
+`check-drc-die` (the kit's DRC deck on every 10 um window of the die, `scripts/drc_die.py`) and
 `scripts/fourstate.sh`; each has a fault test (`make test-checks`, `check-scan-fault`,
-`check-abstract-cases`, `check-top-route-fault`, `check-views-fault`, `check-coupling-fault`).
+`check-abstract-cases`, `check-top-route-fault`, `check-views-fault`, `check-coupling-fault`,
+`check-drc-die-fault`). `check-drc-die` lists and does not count the markers of the rules in
+`scripts/drc_stock.txt`, which `scripts/drc_stock.sh` writes from the flow scripts' stock asap7
+design `gcd`, and of the via-width auxiliary rules (`V<n>.M<n+1>.AUX.2`), which every cut on a
+strap wider than the cut breaks; `DRC_THREADS` (4) runs go side by side.
 `make coupling-study` bounds the effect of switching wires on the reserved tracks, and
 `make coupling-split` splits that bound between clock nets and signals (`QUIET_NETS="..."`
 keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks of an abstract
 with block M7 line ends on both sides. Build output goes to `build/`.
 `THREADS` (8) pins the flow's threads, `SIGNOFF_JOBS` (8) the command's jobs, and
 `SIGNOFF_ARGS` passes options such as `--record` to it.
-`runs/signoff.csv` holds the main figures of run 23, written by
+`runs/signoff.csv` holds the main figures of run 24, written by
 `signoff run signoff/minv.toml --record`.
