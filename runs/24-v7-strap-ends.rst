@@ -84,7 +84,8 @@ and the slot repair after it (no moved track) gave the same figures as run 23, a
 file of ``--record`` is the same as run 23's. Every own check passed but the clock-trunk rule
 (1,007 shapes on 66 of 113 nets, as in run 23), and the signoff command ended in SIGNOFF PASS
 (28 checks passed), with 39,706 markers of rules that stock blocks break in its sample of
-windows (``drc_stock_markers``).
+windows (``drc_stock_markers``). ``signoff run --release -j 6`` on the same database ended in
+SIGNOFF PASS (29 checks passed).
 
 ``scripts/drc_die.py`` on run 24's GDS, 7 runs side by side, took 102 minutes beside the
 make's sign-off. It was the check as first written, without the stock list, and the window

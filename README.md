@@ -41,7 +41,9 @@ Run 24 is one `make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in 
 again. It took 5 hours 9 minutes, beside DRC runs that shared the machine. `2188da4` lengthens
 the 48 VSS straps on M7 to 11 nm past their last V7 cut (specification, Power grid; run record
 24). It ended in SIGNOFF PASS (28 checks passed) in `func` and `shift` at SS, TT and FF, with
-every own check passing except the clock-trunk rule, which `signoff/pending` lists. Its figures
+every own check passing except the clock-trunk rule, which `signoff/pending` lists.
+`signoff run signoff/minv.toml --release -j 6` on the same database, at the same commit, ended
+in SIGNOFF PASS (29 checks passed, the record check included). Its figures
 file (`runs/signoff.csv`) is the same as run 23's, and the ECO stage made the same changes. The
 figures below are run 24's unless a row names another run.
 
@@ -70,7 +72,7 @@ power.
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (run 24) | `signoff run` |
-| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 23) | `signoff run --release` |
+| Release verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS: 29 passed, record check included (run 24) | `signoff run --release` |
 | One channel from idle (`channel_cycles`) | at most 12,000 cycles | 11,103 | sign-off `bench`, `test=workload` |
 | Channels back to back (`channel_period_cycles`) | about 10,780 (plan) | 10,782 | sign-off `bench`, `test=workload` |
 | Configuration pull, idle block / first after a core reset with an early beat | 26 to 36 / 56 to 66 cycles (interface specification) | 27 to 34 / 57 to 65 | sign-off `bench`, `test=reset_pull_write` |
