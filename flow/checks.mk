@@ -38,8 +38,8 @@ check-clock: $(BUILD)/final.odb
 test-checks: $(BUILD)/final.odb
 	RULES=$(RULES_DIR)/rules.json WORK=$(CHECKS_DIR)/tests tests/layout/run.sh $<
 
-# The kit's DRC deck over every window of the die, since sign-off's drc check reads a sample of
-# them on a die this size; and its fault test on a window with a planted V7 enclosure fault
+# The kit's DRC deck over the whole die, since sign-off's drc check reads a sample of windows on
+# a die this size; and its fault test
 DRC_THREADS ?= 4
 check-drc-die: $(BUILD)/final.gds
 	THREADS=$(DRC_THREADS) python3 scripts/drc_die.py $< $(CHECKS_DIR)/drc_die 2>&1 | tee $(BUILD)/logs/drc_die.log

@@ -4,8 +4,14 @@
 # Runs scripts/drc_die.py on a 20 um window of GDS with a V7 cut planted flush with the end of
 # an M7 wire, which must fail and list V7.M7.EN.1 at the cut, and on the same window without it,
 # where that rule must have no marker there. A window's clipped edges can break other rules, so
-# the clean window's verdict is not judged. Then the marker reader on a report without its rules
-# and on an unreadable one, which must both stop with status 2.
+# the clean window's verdict is not judged. Then the latch-up rule ACTIVE.LUP.1, whose reach is
+# 30 um: the first 10 um window of GDS whose 12 um holds a logic cell and no tap, with the cells
+# within 10 um round it (tests/drc/plant_latchup.py), must have no counted marker in it; the same
+# cells with one more logic cell planted 65 um east of them, far from every tap, must fail with
+# ACTIVE.LUP.1 at that cell. A wire rule made to reach past the windows' border must go to the
+# whole-die part, and a deck without its DRC section and a PATH without the signoff command must
+# stop the check before it runs. Then the marker reader on a report without its rules and on an
+# unreadable one, which must both stop with status 2.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -55,12 +61,89 @@ else
   failed=1
 fi
 
+# Latch-up: a window without a tap of its own, and a cell far from every tap
+if klayout -zz -r tests/drc/plant_latchup.py -rd gds="$gds" -rd out="$work/latchup.gds" > "$work/latchup_plant.log" 2>&1 &&
+   klayout -zz -r tests/drc/plant_latchup.py -rd gds="$gds" -rd out="$work/latchup_far.gds" -rd plant=1 \
+     > "$work/latchup_far_plant.log" 2>&1; then
+  read -r wx1 wy1 wx2 wy2 < <(sed -n 's/^plant_latchup: window //p' "$work/latchup_plant.log")
+  read -r px1 py1 px2 py2 < <(sed -n 's/^plant_latchup: planted [^ ]* at //p' "$work/latchup_far_plant.log")
+
+  "$python" scripts/drc_die.py "$work/latchup.gds" "$work/latchup" > "$work/latchup.log" 2>&1
+  status=$?
+  inside=$(awk -v x1="$wx1" -v y1="$wy1" -v x2="$wx2" -v y2="$wy2" \
+    '$1 == "counted" && $3 >= x1 && $3 < x2 && $4 >= y1 && $4 < y2' "$work/latchup/places.txt" 2>/dev/null | wc -l)
+  if [ $status -le 1 ] && [ -f "$work/latchup/places.txt" ] && [ "$inside" -eq 0 ]; then
+    echo "pass window $wx1 $wy1 $wx2 $wy2, with cells and no tap within 1 um, has no counted marker (status $status)"
+  else
+    echo "FAIL window $wx1 $wy1 $wx2 $wy2 without a tap: status $status, $inside counted markers in it (log $work/latchup.log)"
+    awk '$1 == "counted"' "$work/latchup/places.txt" 2>/dev/null | head -5
+    failed=1
+  fi
+
+  "$python" scripts/drc_die.py "$work/latchup_far.gds" "$work/latchup_far" > "$work/latchup_far.log" 2>&1
+  status=$?
+  far=$(awk -v x1="$px1" -v y1="$py1" -v x2="$px2" -v y2="$py2" \
+    '$1 == "counted" && $2 == "ACTIVE.LUP.1" && $3 >= x1 && $3 <= x2 && $4 >= y1 && $4 <= y2' \
+    "$work/latchup_far/places.txt" 2>/dev/null | wc -l)
+  if [ $status -eq 1 ] && [ "$far" -gt 0 ]; then
+    echo "pass cell planted 65 um from every tap fails the check with ACTIVE.LUP.1 at $px1 $py1 ($far markers)"
+  else
+    echo "FAIL planted cell far from every tap: status $status, no ACTIVE.LUP.1 at $px1 $py1 $px2 $py2 (log $work/latchup_far.log)"
+    failed=1
+  fi
+else
+  cat "$work/latchup_plant.log" "$work/latchup_far_plant.log" 2>/dev/null
+  echo "FAIL tests/drc: the latch-up cases were not cut"
+  failed=1
+fi
+
+# A wire rule that reaches 1.2 um, past the border, must run on the whole die; a deck without its
+# DRC section, and a PATH without the signoff command, must stop the check
+deck="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/drc/asap7.lydrc"
+sed 's/m4\.space(25\.nm, projection)\(.*"M4\.S\.5"\)/m4.space(1200.nm, projection)\1/' "$deck" > "$work/far_reach.lydrc"
+"$python" -c '
+import sys
+sys.path.insert(0, "scripts")
+import drc_die
+text = open(sys.argv[1], encoding="utf-8").read()
+die, windows, _ = drc_die.split_deck(text)
+rule = "\"M4.S.5\""
+print("planted", "m4.space(1200.nm" in text, "whole die", rule in die, "windows", rule in windows)
+sys.exit(0 if "m4.space(1200.nm" in text and rule in die and rule not in windows else 1)
+' "$work/far_reach.lydrc" > "$work/far_reach.log" 2>&1
+if [ $? -eq 0 ]; then
+  echo "pass M4.S.5 reaching 1.2 um runs on the whole die"
+else
+  echo "FAIL M4.S.5 reaching 1.2 um: $(tail -1 "$work/far_reach.log")"
+  failed=1
+fi
+deck_home="$work/flow_home/platforms/asap7/drc"
+mkdir -p "$deck_home"
+sed 's/^# DRC section/# rules/' "$deck" > "$deck_home/asap7.lydrc"
+FLOW_HOME="$work/flow_home" "$python" scripts/drc_die.py "$work/clean.gds" "$work/no_section" > "$work/no_section.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "no longer has its DRC section" "$work/no_section.log"; then
+  echo "pass a deck without its DRC section stops the check"
+else
+  echo "FAIL deck without its DRC section: status $status (log $work/no_section.log)"
+  failed=1
+fi
+interpreter=$("$python" -c 'import sys; print(sys.executable)')
+PATH=/nonexistent "$interpreter" scripts/drc_die.py "$work/clean.gds" "$work/no_signoff" > "$work/no_signoff.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "no signoff command" "$work/no_signoff.log"; then
+  echo "pass no signoff command on PATH stops the check"
+else
+  echo "FAIL no signoff command: status $status (log $work/no_signoff.log)"
+  failed=1
+fi
+
 # A report that stops before the deck's rules, and one that is not XML
 first=$(ls "$work"/fault/windows/*.lyrdb | head -1)
 sed '/<categories>/,/<\/categories>/{/<category>/,/<\/category>/d}' "$first" > "$work/no_rules.lyrdb"
 echo "not a report" > "$work/garbled.lyrdb"
 for report in no_rules garbled; do
-  python3 scripts/drc_markers.py "$work/$report.lyrdb" "$work/fault/deck.lydrc" > "$work/$report.log" 2>&1
+  python3 scripts/drc_markers.py "$work/$report.lyrdb" "$work/fault/windows.lydrc" > "$work/$report.log" 2>&1
   status=$?
   if [ $status -eq 2 ]; then
     echo "pass $report report stops the reader (status 2)"
