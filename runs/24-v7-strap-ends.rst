@@ -110,3 +110,7 @@ with few cell types and no M4 or M5 wiring, so it shows only in part which rules
 break; M4.S.5 and M5.S.5 (parallel run length on adjacent tracks) and M4.S.3 and M4.S.4
 (tip-to-tip spacing on adjacent tracks) concern routed wires and grid stacks, the others the
 cells' own layers. ``signoff/pending`` lists the check as ``drc_die`` with these figures.
+
+Run record 24a finds that none of these markers marks a fault: nine of the rules are in
+sign-off's set of those that stock blocks break, and the windows made the ACTIVE.LUP.1 markers.
+It mends the check and runs it again on this GDS.

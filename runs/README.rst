@@ -258,9 +258,20 @@ detailed router's own markers.
      - 0 (global routing)
      - 0 (router)
      - 15,500
+   * - 24a whole-die DRC check, stock rules and reach
+     - 3a5b836 on run 24's GDS
+     - make check-drc-die, 1 hour 36 minutes: PASS, no counted marker (4,762 before)
+     - as run 24
+     - as run 24
+     - as run 24
+     - as run 24
+     - 0 (router)
+     - as run 24
 
 Run 24 (run record 24) lengthens the M7 strap ends over their last V7 cut; the own check of
-the kit's deck on every window of the die ran on its GDS. Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
+the kit's deck on every window of the die ran on its GDS. Run 24a (run record 24a) ran the
+mended check, which counts the rules that sign-off's drc check counts and runs the rules that
+reach past a window's border on the whole die, on the same GDS; no layout was built. Run 04 is the committed flow of commit ``4e1e12d`` from a clean build; its placement then
 carried the first clock tree and global routing of the real netlist (run record 04). Run 05
 starts from a clean build of the frozen RTL (run record 05). Run 06 is one ``make
 signoff`` from a fresh clone (run record 06), and so are runs 07 and 08 (run records 07 and 08;

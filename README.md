@@ -47,14 +47,13 @@ in SIGNOFF PASS (29 checks passed, the record check included). Its figures
 file (`runs/signoff.csv`) is the same as run 23's, and the ECO stage made the same changes. The
 figures below are run 24's unless a row names another run.
 
-The own check `make check-drc-die` (commit `65b27aa` and later) runs the kit's DRC deck on every
-10 um window of the die, since sign-off's drc check reads a sample of them on a die this size;
-`signoff/pending` carries that as the 'tool:' row `drc_sample`. It ran on run 24's GDS apart
-from the make: no V7.M7.EN.1 marker anywhere on the die (48 on the floorplan of `e523881`), and
-4,762 markers of 10 rules that neither the stock list nor the via-width rules cover, which are
-not yet classified (below, and `signoff/pending`). The commits after `2188da4` add that check
-and its stock list, and change documents, the run records, the layout picture and
-`signoff/pending`; the build reads none of them.
+The own check `make check-drc-die` runs every rule of the kit's DRC deck over the whole die,
+since sign-off's drc check reads a sample of 10 um windows on a die this size; `signoff/pending`
+carries that as the 'tool:' row `drc_sample`. Like sign-off's check, it counts only the rules
+that stock blocks do not break. Run 24a, the check of commit `3a5b836` on run 24's GDS, passes
+with no marker of any other rule (run record 24a). The commits after `2188da4` add that check
+and change documents, the run records, the layout picture and `signoff/pending`; the build reads
+none of them.
 
 The slot repair (`make slot_repair`) runs after the route and again after the ECO stage. It
 routes again the block nets that close a slot round a reserved track that the top-level route
@@ -108,7 +107,7 @@ power.
 | Static IR drop from the M9 pins, VDD / VSS | at most 3% | 2.32% (16.3 mV) / 1.62% (11.4 mV), estimate | sign-off `ir` |
 | Power at the workload, TT | none set | 84.8 mW (84.77), estimate | sign-off `power` |
 | DRC on sign-off's sample of windows, LVS and the routing check | clean | clean; 39,706 markers of rules that stock blocks break, not counted (sign-off figure `drc_stock_markers`) | sign-off `drc`, `lvs`, `routing` |
-| DRC, the kit's deck on every 10 um window of the die | no marker of a rule that the stock gcd does not break, via-width rules aside | missed: no V7.M7.EN.1 marker (48 at `e523881`); 4,762 markers of 10 unclassified rules, M4.S.5 2,764 the most (run 24) | `make check-drc-die` |
+| DRC over the whole die, the kit's deck | no marker of a rule that stock blocks do not break | met: no marker; 170,547 markers of rules that stock blocks break, not counted (run 24a) | `make check-drc-die` |
 
 ## What is closed and what is open
 
@@ -120,7 +119,8 @@ simulation, the constraints for both modes with the SRAM check derates, and the 
 synthesis to a routed, filled database with no router violation, its ECO stage, GDS, LVS and the
 hand-off views (`make views`). A clean `make signoff` took 2 hours 33 minutes on 10 threads (run
 23). Setup and hold in both modes at every corner, slew, clock-pin slew, clock insertion and skew at every corner, the register pairing with
-the RTL, equivalence, crossings, structure, DRC, the routing check, the power grid, IR drop,
+the RTL, equivalence, crossings, structure, DRC on sign-off's windows and over the whole die
+(`make check-drc-die`, run 24a), the routing check, the power grid, IR drop,
 exceptions, timing with a grounded wire on every reserved M7 track (`make check-coupling`), the
 timing models against the block's own port timing, the abstract's reserved tracks, the top's
 routers on every reserved track across the abstract (`make check-top-route`), the rule set
@@ -195,28 +195,27 @@ Open, the own checks listed in `signoff/pending` with their figures, and the lis
   under any input that the interface specification allows, so no test can catch them
   (specification, Verification, with the reason for each). The check's own proof ran out of
   time on all five, so its report keeps listing them.
-- `tests/drc/fault_test.sh` (`make check-drc-die-fault`) passes on run 24's GDS: the planted V7
-  cut fails the check with V7.M7.EN.1 at its place, and a report without rules and one that is
-  not XML stop the reader. The rest of `make test-faults` has not run on run 24.
+- `tests/drc/fault_test.sh` (`make check-drc-die-fault`) passes on run 24's GDS: a planted V7
+  cut fails the check with V7.M7.EN.1 at its place, a window without a tap of its own passes, a
+  cell planted far from every tap fails with ACTIVE.LUP.1, a rule made to reach 1.2 um runs on
+  the whole die, a deck without its rule section or a PATH without the signoff command stops the
+  check, and a report without rules and one that is not XML stop the reader. The rest of `make
+  test-faults` has not run on run 24.
 - `make test-faults` ran on a copy of run 23's build folder (4 threads): `check-scan-fault`,
   `check-abstract-cases`, `check-views-fault`, `check-coupling-fault` and
   `check-top-route-fault` pass, each seeing its bad input fail. `make test-checks` sees all 13
   layout fault cases and the clock-limit case fail as they must, and a padding fault fail
   sign-off's layout check while the trunk rule stands open. It fails itself on its clean case in
   the trunk scope, the trunk shapes above.
-- The kit's deck on every window of the die (`make check-drc-die`) lists, on run 24's GDS,
-  4,762 markers of 10 rules outside `scripts/drc_stock.txt` and the via-width rules: M4.S.5
-  (2,764), M1.S.6 (806), ACTIVE.LUP.1 (362), M5.S.5 (310), LIG.LISD.S.7 (276), M4.S.3 (83),
-  V0.S.1 (72), M4.S.4 (51), GATE.ACTIVE.S.4 (35) and M1.S.4-5 (3); `signoff/pending` lists the
-  check. They are not classified: the stock list comes from the one 10 um window of the stock
-  `gcd`, which holds few cell types and no M4 or M5 wiring, so it shows which rules stock
-  blocks break only in part. Sign-off's drc check passes its sample of about a fifth of the
-  windows and counts 39,706 markers there as those of rules that stock blocks break; with
-  hundreds of markers spread over the die, the larger of the 10 rules would lie in its sample
-  if it counted them, which points to the same class, but that was not shown. The run that
-  gave the figures used the check before its stock list and its reader's name for the deck's
-  unnamed M1.S.2 output were added; the window reports were read again with the final reader,
-  and the whole check has not run again since.
+- The kit's ACTIVE.LUP.1 grows every device by 30 um and merges the result before it looks for a
+  tap, so a device more than 30 um from every tap is flagged only when no device of its merged
+  group has a tap in reach. `make check-drc-die` runs the statement as the kit writes it on each
+  window, with every tap cell within 30 um, so the group is at most the devices of one window
+  (12 um across). On run 24's GDS no standard cell lies more than 12.4 um from a tap cell.
+- `make check-drc-die` judges a rule on a window with 1 um of border when the distances that the
+  rule names add up to no more than that. A rule that selects whole shapes, by area, outline or
+  holes, reads a shape that crosses the border as its part inside the window alone. No case
+  shows that this hides a marker, and none was looked for.
 - The slot repair's rule for a slot that only clock nets close (route the one with the least M7
   beside the track) rests on one case, track 668 of runs 22 and 23; routing both nets there
   closed the next slot west the same way (run record 22). A slot that three rounds do not open
@@ -231,8 +230,8 @@ Open, the own checks listed in `signoff/pending` with their figures, and the lis
   by a second clear never provoked the repeated acknowledge on the RTL before the repair.
 
 The signoff command passes the block (SIGNOFF PASS, run 24 at `2188da4`), but the design is
-not signed off: the clock-trunk rule and the whole-die DRC check of the own checks stay open,
-and the switching bound is missed.
+not signed off: the clock-trunk rule of the own checks stays open, and the switching bound is
+missed.
 
 ## Layout of the repository
 
@@ -290,13 +289,15 @@ through `scripts/signoff.sh`. The own checks are `make check-floorplan`, `check-
 so that its pending row excuses no other rule), `check-clock`, `check-scan`, `check-abstract`, `check-top-route` (the top's routers on every
 reserved M7 track across the abstract), `check-views` (each timing model against the block's
 own port timing), `check-coupling` (timing with a grounded wire on every reserved M7 track),
-`check-drc-die` (the kit's DRC deck on every 10 um window of the die, `scripts/drc_die.py`) and
+`check-drc-die` (the kit's DRC deck over the whole die, `scripts/drc_die.py`) and
 `scripts/fourstate.sh`; each has a fault test (`make test-checks`, `check-scan-fault`,
 `check-abstract-cases`, `check-top-route-fault`, `check-views-fault`, `check-coupling-fault`,
-`check-drc-die-fault`). `check-drc-die` lists and does not count the markers of the rules in
-`scripts/drc_stock.txt`, which `scripts/drc_stock.sh` writes from the flow scripts' stock asap7
-design `gcd`, and of the via-width auxiliary rules (`V<n>.M<n+1>.AUX.2`), which every cut on a
-strap wider than the cut breaks; `DRC_THREADS` (4) runs go side by side.
+`check-drc-die-fault`). `check-drc-die` runs each rule whose distances add up to more than 1 um
+on the whole die at once, except the latch-up rule, and every other rule on 10 um windows with
+1 um of border; each window carries every tap cell within the latch-up rule's 30 um. It lists
+without counting the markers of the rules that sign-off's drc check leaves out as those that
+stock blocks break, read from the installed signoff command; `DRC_THREADS` (4) runs go side by
+side.
 `make coupling-study` bounds the effect of switching wires on the reserved tracks, and
 `make coupling-split` splits that bound between clock nets and signals (`QUIET_NETS="..."`
 keeps named nets quiet). `scripts/line_end_pairs.py` lists the reserved tracks of an abstract
