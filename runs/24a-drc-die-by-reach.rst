@@ -89,7 +89,8 @@ the check as it was (commit ``7e8ce15``) and as it is now, on run 24's GDS:
      - fails, no such split
      - passes
    * - A copy of the deck without its DRC section, and no signoff command on PATH: the check stops
-     - fails, the check runs on
+     - fails: the check runs without the section, and without signoff it stops only where
+       klayout is not found
      - passes
 
 The kit's statement merges the grown devices before it looks for a tap, so a device more than
