@@ -260,7 +260,7 @@ detailed router's own markers.
      - 15,500
    * - 24a whole-die DRC check, stock rules and reach
      - 3a5b836 on run 24's GDS
-     - make check-drc-die, 1 hour 36 minutes: PASS, no counted marker (4,762 before)
+     - scripts/drc_die.py, which make check-drc-die runs, 1 hour 36 minutes: PASS, no counted marker (4,762 before)
      - as run 24
      - as run 24
      - as run 24
