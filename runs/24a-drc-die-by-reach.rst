@@ -106,9 +106,9 @@ Run 24a
 =======
 
 Run 24a is ``scripts/drc_die.py`` as committed in ``3a5b836`` (two comment lines differed) on run
-24's GDS, with ``THREADS=8``. It took 1 hour 36 minutes beside a local CI run and the fault
-test, and the four whole-die statements took about 2 minutes of that, GATE.AUX.2 most of it.
-The check passed:
+24's GDS, with ``THREADS=8``. It took 1 hour 36 minutes beside a local CI run, the fault test
+and one single-thread whole-die trial left running, and the four whole-die statements took about
+2 minutes of that, GATE.AUX.2 most of it. The check passed:
 
 .. code-block:: text
 
